@@ -1,0 +1,23 @@
+// ============================================================================
+// epn_sram_64x256.v : 64 x 256 single-port SRAM wrapper
+// ============================================================================
+module epn_sram_64x256 (
+    input  wire         clk,
+    input  wire         ce,
+    input  wire         we,
+    input  wire [5:0]   addr,
+    input  wire [255:0] wdata,
+    output wire [255:0] rdata
+);
+
+    // Read data is valid in the cycle after a read with ce high only.
+    fakeram7_64x256 u_macro (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
