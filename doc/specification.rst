@@ -1,0 +1,749 @@
+============================
+Coppermine-EPN Specification
+============================
+
+1 Design
+========
+
+Coppermine-EPN is the entropy-parameter and symbol-lookup engine of the
+learned-image decoder in a camera SoC. For each latent position it derives a
+mean and a scale for each of the 64 latent channels from the hyperprior and
+from neighbours decoded earlier. Each scale selects a CDF table, the rANS
+decoder beside the block sends one 16-bit slot per channel, and the block
+returns the symbol with its start and frequency and forms the decoded latent.
+
+The block is one top level, ``epn_top``, in ASAP7. A horizontal spine runs
+across the die, with two placed copies of the hardened partition ``epn_part``
+above it and their mirror images below. Partition g (0 to 3) owns channels 16g
+to 16g+15 and serves rANS lane g. It runs three layers on an INT8 MAC array,
+shares its context and hidden features with the other partitions through the
+spine, and holds the weights, CDF tables and latent rows of its channels. The
+spine carries the hyperprior input, the all-gather, the four lane pipelines,
+the latent output and the AHB-Lite register port.
+
+The names below are fixed, because the limits and the project's scripts use
+them.
+
+=======================  =====================================================
+Item                     Name
+=======================  =====================================================
+Top level, partition     ``epn_top``, ``epn_part``
+Partition instances      ``u_part0`` NW (R0), ``u_part1`` NE (MY), ``u_part2`` SW (MX), ``u_part3`` SE (R180)
+Clocks                   ``clk`` (main), ``hclk`` (AHB fabric)
+Resets                   ``rst_n`` (clk domain), ``hresetn`` (hclk domain), both active low
+Modes                    ``func`` (function), ``shift`` (scan shift)
+Size parameter           ``LANES`` of ``epn_part``, 16
+=======================  =====================================================
+
+
+2 Clocks and modes
+==================
+
+The two clocks are asynchronous to each other and are listed below.
+
+=======  ========  =========  ==================================================
+Clock    Period    Frequency  Logic
+=======  ========  =========  ==================================================
+clk      943 ps    1.06 GHz   partitions, lanes, hyperprior and latent ports, register file, clk half of the crossing
+hclk     2.0 ns    500 MHz    AHB-Lite slave, ID register, hclk half of the crossing
+=======  ========  =========  ==================================================
+
+Setup and hold are met in both modes at the SS corner (0.63 V, 100 C) and the
+FF corner (0.77 V, 0 C), with 5% early and late derates on cells and nets, 28
+ps of setup uncertainty and 8 ps of hold uncertainty. The mode is set by case
+analysis on two pins, as the next table shows.
+
+=======  =========  ===========  ================================
+Mode     scan_en    test_mode    Clock periods
+=======  =========  ===========  ================================
+func     0          0            clk 943 ps, hclk 2.0 ns
+shift    1          1            5.0 ns on both clocks (200 MHz)
+=======  =========  ===========  ================================
+
+
+3 Function and numerics
+=======================
+
+All signed values are two's complement. Latents and hyperprior features are
+int8, weights are int8 and products int16. Every accumulator is int32, starts
+at the bias of its output channel and wraps modulo 2^32.
+
+3.1 Layers
+----------
+
+Each partition computes the layers below for each position. Anchor positions,
+where row plus column is even, have no context layer and a context vector of
+zero.
+
+===========  =============================  ============================  ======  ==========
+Layer        Inputs                         Outputs                       MACs    Cycles at
+                                                                                  16 lanes
+===========  =============================  ============================  ======  ==========
+Context 3x3  9 taps x 16 own channels       16 (channels 16g to 16g+15)   2,304   144
+Hidden 1x1   64 hyperprior, 64 context      16 (channels 16g to 16g+15)   2,048   128
+Head 1x1     64 gathered hidden             16 means, 16 scales           2,048   128
+===========  =============================  ============================  ======  ==========
+
+The sums are as follows, with o = 0 to 15 and j = 0 to 31::
+
+    context  out[o] = bias[o] + sum(t = 0..8, i = 0..15) w[o][16t + i] * L(r + dy, c + dx)[16g + i]
+                      where t = 3 * (dy + 1) + (dx + 1) and dy, dx = -1, 0, 1
+    hidden   out[o] = bias[o] + sum(n = 0..127) w[o][n] * x[n]
+                      x[0..63] = hyperprior, x[64..127] = gathered context of channels 0..63
+    head     out[j] = bias[j] + sum(n = 0..63) w[j][n] * h[n]
+                      h = gathered hidden of channels 0..63
+
+L is the decoded latent. A tap that is not an anchor or lies outside the image
+reads 0, and only the four edge neighbours contribute. The gathered context of
+an anchor is zero. Head outputs 0 to 15 are the means of channels 16g to
+16g+15, and outputs 16 to 31 are their scales.
+
+3.2 Requantization
+------------------
+
+Every layer output is requantized from its accumulator a with an unsigned
+16-bit multiplier m and a 6-bit shift s (0 to 63)::
+
+    p = a * m                       signed, 48 bits, exact
+    r = p                           when s = 0
+    r = (p + 2^(s - 1)) >> s        when s > 0, arithmetic shift
+
+The shift rounds half up, towards plus infinity (p = 5, s = 1 gives 3, and p =
+-5, s = 1 gives -2). The result is then clamped as the table shows.
+
+===============  =======================  ==================================
+Output           Clamp                    Format
+===============  =======================  ==================================
+Context, hidden  ReLU, then 0 to 127      unsigned, 7 bits
+Head means       -32768 to 32767          signed 16 bits, 4 fraction bits
+Head scales      0 to 65535               unsigned 16 bits, 4 fraction bits
+===============  =======================  ==================================
+
+3.3 Mean rounding
+-----------------
+
+A head mean rounds half up to an integer, mean_int = (mean + 8) >> 4 with an
+arithmetic shift. The range is -2048 to 2048, and mean_int is carried in 13
+bits because 32767 rounds to +2048, which must not wrap. The end points are
+listed below.
+
+==========  ===========  ========
+Mean        Value        mean_int
+==========  ===========  ========
+32759       2047.4375    2047
+32760       2047.5       2048
+32767       2047.9375    2048
+-32768      -2048.0      -2048
+==========  ===========  ========
+
+3.4 Scale to index
+------------------
+
+A scale s below 2 gives index 0. Otherwise e is the position of its leading one
+(1 to 15), m is the two bits below it (bits e-1 and e-2, where a bit below bit
+0 reads 0) and the index is 4e + m. The map is listed below, where each index
+of a row covers one step of s.
+
+======  ===============  =======  ==========
+e       Scale s          Step     Indices
+======  ===============  =======  ==========
+none    0 to 1                    0
+1       2, 3                      4, 6
+2       4 to 7           1        8 to 11
+3       8 to 15          2        12 to 15
+4       16 to 31         4        16 to 19
+5       32 to 63         8        20 to 23
+6       64 to 127        16       24 to 27
+7       128 to 255       32       28 to 31
+8       256 to 511       64       32 to 35
+9       512 to 1023      128      36 to 39
+10      1024 to 2047     256      40 to 43
+11      2048 to 4095     512      44 to 47
+12      4096 to 8191     1024     48 to 51
+13      8192 to 16383    2048     52 to 55
+14      16384 to 32767   4096     56 to 59
+15      32768 to 65535   8192     60 to 63
+======  ===============  =======  ==========
+
+The reachable indices are 0, 4, 6 and 8 to 63. Rows 1, 2, 3, 5 and 7 are never
+selected. A power of two 2^e gives index 4e and 65535 gives 63.
+
+3.5 CDF lookup and latent
+-------------------------
+
+The CDF row of index i holds cdf[0] to cdf[63], 16 bits each, with cdf[0] = 0,
+strictly increasing values and cdf[64] = 65536 implied. For a slot x the symbol
+is the largest s with cdf[s] <= x, the start is cdf[s] and the frequency is
+cdf[s+1] - cdf[s]. Rows that break these rules give unspecified results. Each
+index also has an int8 offset, offset[i].
+
+The latent is sum = symbol - offset[index] + mean_int, computed at 14 bits
+signed, where it cannot overflow, and only then saturated to -128..127. A mean
+of 2400 (150.0) with offset 31 and symbol 8 gives a sum of 127 and a latent of
+127. Saturating the mean first would give 104.
+
+3.6 Decode order
+----------------
+
+An image is W positions wide (1 to 128) and H high (1 to 4095). It is decoded
+in the passes A0, A1, N0, A2, N1 and so on to A(H-1), N(H-2), N(H-1). Pass A_r
+holds the anchors (r, c) of row r, with r + c even, in ascending c, and N_r
+holds the non-anchors of row r. An empty pass (W = 1 and the wrong parity) is
+skipped. The hyperprior input, the slots of each lane and the latent output all
+follow this order. Only a 1 x 1 image ends on an anchor, and any larger image
+ends in a non-anchor pass.
+
+The context layer sweeps all nine taps of a non-anchor, and the four edge
+neighbours inside the image are its only anchors. The next table gives the
+order and the context taps of a 3 x 3 image, with tap numbers t as in section
+3.1.
+
+=====  ====  ========  ==========================================
+Order  Pass  Position  Anchor taps read by the context (t: position)
+=====  ====  ========  ==========================================
+0      A0    (0, 0)
+1      A0    (0, 2)
+2      A1    (1, 1)
+3      N0    (0, 1)    3: (0, 0), 5: (0, 2), 7: (1, 1)
+4      A2    (2, 0)
+5      A2    (2, 2)
+6      N1    (1, 0)    1: (0, 0), 5: (1, 1), 7: (2, 0)
+7      N1    (1, 2)    1: (0, 2), 3: (1, 1), 7: (2, 2)
+8      N2    (2, 1)    1: (1, 1), 3: (2, 0), 5: (2, 2)
+=====  ====  ========  ==========================================
+
+Position 3 reads (1, 1), the last anchor of the pass just before it. The
+schedule of section 5.3 must therefore finish that anchor before the context of
+position 3 starts.
+
+
+4 Memories
+==========
+
+4.1 Macros and traffic
+----------------------
+
+Each partition holds eight SRAMs, 32 in the block. Every macro sits behind a
+wrapper (``epn_sram_256x128`` or ``epn_sram_64x256``). The kit ships only a
+stub of ``fakeram7_64x256``, and the project supplies its behavioural model for
+simulation. The memories of one partition are listed below with their traffic
+for each position at 16 lanes.
+
++--------------+----------------------+--------------------+----------------------------+------------------------------------+
+| Memory       | Macros               | Organization       | Word                       | Traffic per position               |
++==============+======================+====================+============================+====================================+
+| Weights and  | 2 x                  | 512 words of 128   | section 4.2                | one weight word per MAC cycle (400 |
+| parameters   | ``fakeram_256x128``  | bits               |                            | or 256), 64 requantization words   |
+|              | (16.72 x 84.0 um)    |                    |                            | (48 for an anchor), offsets of 16  |
+|              |                      |                    |                            | indices                            |
++--------------+----------------------+--------------------+----------------------------+------------------------------------+
+| Latent rows  | 2 x                  | 512 words of 128   | the 16 latents of one      | 9 reads and 1 write for a          |
+|              | ``fakeram_256x128``  | bits, address {row | position, byte i for       | non-anchor, 1 write for an anchor  |
+|              |                      | mod 4, column}     | channel 16g+i              |                                    |
++--------------+----------------------+--------------------+----------------------------+------------------------------------+
+| CDF tables   | 4 x                  | 64 rows of 1,024   | macro k, address i holds   | one row read from all four macros  |
+|              | ``fakeram7_64x256``  | bits               | entries 16k to 16k+15 of   | per slot, 16 per position          |
+|              | (33.25 x 46.8 um)    |                    | row i, entry 16k+j at bits |                                    |
+|              |                      |                    | [16j+15:16j]               |                                    |
++--------------+----------------------+--------------------+----------------------------+------------------------------------+
+
+Word w of the weight memory lies in macro w[0] at address w[8:1]. At 16 lanes
+the array reads one word a cycle from alternate macros, which leaves each macro
+free on alternate cycles for requantization and offset reads. At 24 lanes the
+array needs 192 bits a cycle from both, and a quarter of the cycles stay free.
+
+Four latent rows are enough, because the non-anchor pass N(r) reads rows r-1 to
+r+1 while the next pass that writes, A(r+2), takes the row that held r-2. A
+written flag for each anchor word tells the sequencer which anchors have been
+decoded. A latent write that meets a tap read waits in a one-word buffer, and
+its flag is set only once the word is in the SRAM.
+
+The remaining storage is in flip-flops: the hyperprior buffer (2 positions),
+the gather buffers, the index queue (32 entries), and in the spine the latent
+alignment buffers (2 positions per partition) and the lane return buffers.
+
+4.2 Weight memory layout
+------------------------
+
+The weight memory holds the words below. Byte b of a word is bits [8b+7:8b],
+and in each weight word byte 2r+c holds the weight of array row r and column c.
+
+=========  ======================================================================
+Words      Content
+=========  ======================================================================
+0-143      context weights, pass P (0, 1), cycle k (0 to 71) at word 72P+k, byte 2r+c = w[8P+r][2k+c]
+144-271    hidden weights at word 144+64P+k, P = 0, 1, k = 0 to 63, byte 2r+c = w[8P+r][2k+c]
+272-399    head weights at word 272+32P+k, P = 0 to 3, k = 0 to 31, byte 2r+c = w[8P+r][2k+c]
+400-415    requantization of context outputs 0 to 15
+416-431    requantization of hidden outputs 0 to 15
+432-463    requantization of head outputs 0 to 31 (means 0 to 15, scales 16 to 31)
+464-467    offsets, word 464+q byte b = offset[16q+b]
+468-511    unused, reads back what was written
+=========  ======================================================================
+
+A requantization word has the fields below. The other bits are written as zero
+and ignored.
+
+=======  ==========  ==============================
+Bits     Field       Type
+=======  ==========  ==============================
+31:0     bias        int32
+47:32    multiplier  unsigned 16 bits
+53:48    shift       unsigned 6 bits
+=======  ==========  ==============================
+
+4.3 Host access
+---------------
+
+The host loads weights, parameters and CDF rows over AHB while the engine is
+idle, and can read back any word, latents included. The macros have no write
+mask. Their 32-bit parts are therefore gathered in a staging register and the
+last part commits the whole word. The rule is given in the Coppermine-EPN
+Interface Specification, section 4. The engine owns all macro ports while it
+runs, and the spine answers host access to a partition with ERROR in that time.
+
+
+5 Pipelines and latencies
+=========================
+
+5.1 Slot path
+-------------
+
+The slot-to-symbol path has the same fixed latency on all lanes, counted from
+the clock edge that accepts the slot at the pin. The row index of the next slot
+of a lane is known ahead from the index queue of its partition, and the CDF
+read starts on the same edge as the slot register. The edges are listed below.
+
+====  ===================================================================  ==========================
+Edge  Register                                                             Place
+====  ===================================================================  ==========================
+0     lane input register, the accept edge                                 south margin, at the pins
+1     partition slot register, and the CDF macros capture the row index    partition, spine edge
+2     64 comparison bits and the 1,024-bit row                             channel of the CDF macros
+3     symbol, start and frequency (``res_data``)                           partition
+4     lane return register                                                 spine centre
+5     lane output register driving ``rans_res``                            south margin
+====  ===================================================================  ==========================
+
+With ``rans_res_ready`` high the result transfers on edge 6. The latency pin to
+pin is 6 cycles, against a limit of 7 set by the stream interleave of the
+decoder.
+
+5.2 All-gather and barrier
+--------------------------
+
+The all-gather takes 2 cycles against a limit of 5. The ``gout`` register of
+each partition (edge 0) feeds one spine register at the die centre (edge 1),
+which feeds the ``gin`` register of all four partitions (edge 2).
+
+The four partitions start each layer on the same edge. Each partition raises
+``gout_hold`` when it cannot start its next layer, because a hyperprior is
+missing, its index queue cannot take 16 more entries, or an anchor in the
+context window is not yet written. The spine returns the registered OR of the
+four holds as ``gin_stall``, and a partition starts a layer only on an edge
+where its captured ``gin_stall`` is 0. A hold raised on edge e blocks starts
+from edge e+3, and a partition must raise it at least three cycles before the
+start it has to stop. Every condition behind a hold is reserved, not sampled,
+to keep it true until the layer starts. In steady state the holds are raised
+early enough for the barrier to cost no cycle.
+
+5.3 Layer schedule
+------------------
+
+The sequencer interleaves the layers of neighbouring positions p and p+1 of a
+pass, as listed below for 16 lanes. The gathered input of each layer then
+arrives more than 100 cycles before it is used, and the array does not wait for
+a gather.
+
+===================  ======  ================================================
+Pass                 Cycles  Layers in one period
+===================  ======  ================================================
+Non-anchor           400     context(p+1) 144, head(p) 128, hidden(p+1) 128
+Anchor               256     hidden(p+1) 128, head(p) 128
+===================  ======  ================================================
+
+The cases below change the order.
+
+* At the end of an anchor pass the head of its last position runs before the
+  first context of the next pass. A context then never waits for a head queued
+  behind it.
+* When the hyperprior of p+1 has not arrived, head(p) runs first. A source that
+  sends one position at a time is then served.
+* The last position of an image has no successor, and its head runs as soon as
+  its hidden layer is gathered.
+* A context waits until all anchors in its window are written. At widths 1 to 3
+  a non-anchor pass holds one or two positions, and its contexts read anchors
+  of the pass just before. The array then waits on the decoder's turnaround,
+  and the throughput falls below the steady-state figures.
+
+
+6 Flow control and credits
+==========================
+
+The data interfaces are valid/ready. The spine and the partitions pass credits
+to keep any data from being dropped and to keep the fixed-latency slot path
+from stalling. The credits are listed below.
+
++--------------------+--------------------+------------------+------------------------------------+----------------------------+
+| Credit             | Held by            | Initial count    | Used                               | Returned                   |
++====================+====================+==================+====================================+============================+
+| Hyperprior         | spine, for each    | HYP_SLOTS = 2    | when the two beats of a position   | on ``hyp_free``            |
+| position           | partition          |                  | are sent, only while all four      |                            |
+|                    |                    |                  | partitions have one                |                            |
++--------------------+--------------------+------------------+------------------------------------+----------------------------+
+| Latent reservation | partition          | LAT_SLOTS = 2,   | when the partition gives the first | on ``lat_free``            |
+|                    |                    | the depth of the | slot credit of a position          |                            |
+|                    |                    | alignment buffer |                                    |                            |
++--------------------+--------------------+------------------+------------------------------------+----------------------------+
+| Slot               | spine lane         | 0                | when the lane accepts a slot       | one on each                |
+|                    |                    |                  |                                    | ``slot_credit``            |
++--------------------+--------------------+------------------+------------------------------------+----------------------------+
+| Index queue place  | compute side of a  | IDX_DEPTH = 32   | 16 reserved before a head layer    | one as each slot is        |
+|                    | partition          |                  | starts                             | captured                   |
++--------------------+--------------------+------------------+------------------------------------+----------------------------+
+| Return place       | spine lane         | at least 6 in    | when a slot is accepted            | when its result transfers  |
+|                    |                    | the buffer, 1 in |                                    | on ``rans_res``            |
+|                    |                    | the output       |                                    |                            |
+|                    |                    | register         |                                    |                            |
++--------------------+--------------------+------------------+------------------------------------+----------------------------+
+
+A partition gives a slot credit for each index in its queue whose position
+holds a latent reservation. A lane raises ``rans_slot_ready`` only while it
+holds a credit and has a free return place for each slot in flight. Seven
+places are the least that let a lane take a slot on each edge with
+``rans_res_ready`` high, because 6 slots are in flight and the ready output is
+registered. The effect at each port is given in the Coppermine-EPN Interface
+Specification, section 5.
+
+
+7 Size
+======
+
+``LANES`` is the number of MACs per partition and the size parameter of the
+design. The array is 8 output rows by LANES/8 input columns. Each row owns one
+output channel and its int32 accumulator, and adds LANES/8 products a cycle. A
+layer with O outputs and I inputs makes O/8 passes of ceil(I/(LANES/8)) cycles,
+which gives the cycles per position below.
+
+=====  =======  ======  ====  ==========  ======  ===============
+LANES  Context  Hidden  Head  Non-anchor  Anchor  Non-anchor time
+=====  =======  ======  ====  ==========  ======  ===============
+8      288      256     256   800         512     754 ns
+16     144      128     128   400         256     377 ns
+24     96       86      88    270         174     255 ns
+=====  =======  ======  ====  ==========  ======  ===============
+
+The design uses 16 lanes, and the throughput goals of 400 and 256 cycles are
+written for that value. The planning figures are about 24,000 cells per
+partition (3,700 um2 after scan and the clock tree) and 15,000 in the spine,
+about 111,000 cells in all beside the 32 SRAMs. The first synthesis replaces
+these planning figures. The cell limits of 48,000 for a partition and 30,000
+for the spine are ceilings on the synthesized count, twice the estimates,
+because synthesis settings alone move the count by half. The size is held by
+choosing ``LANES`` nearest the estimates and by the outline.
+
+
+8 Floorplan
+===========
+
+8.1 Top level
+-------------
+
+The top is a 3:2 landscape die. The partitions fill the four quadrants, a spine
+band runs across the middle, a plain channel separates the west and east
+copies, and a margin ring holds the port registers and lane registers. The
+sizes are derived below from the partition outline of section 8.2 and the
+placement rules of section 8.3.
+
+=====================  ==========  ==========
+Item                   x (um)      y (um)
+=====================  ==========  ==========
+Margin                 7.776       9.180
+Partition              186.024     108.000
+Channel or spine band  10.104      30.780
+Partition              186.024     108.000
+Margin                 7.776       9.180
+Die                    397.704     265.140
+=====================  ==========  ==========
+
+The aspect ratio is 1.500. The instances are placed as follows, with the origin
+at the lower left corner of each placed copy.
+
+=========  ========  ===========  =========  =======
+Instance   Quadrant  Orientation  x (um)     y (um)
+=========  ========  ===========  =========  =======
+u_part0    NW        R0           7.776      147.960
+u_part1    NE        MY           203.904    147.960
+u_part2    SW        MX           7.776      9.180
+u_part3    SE        R180         203.904    9.180
+=========  ========  ===========  =========  =======
+
+The hyperprior port, the AHB-Lite port, the resets and the test ports are on
+the west edge, the latent output is on the east edge, the rANS lanes are on the
+south edge and ``clk`` enters at the southwest corner. Lane input and output
+registers are placed in the south margin at their pins. The gather register and
+the stall register are placed at the die centre. Spine logic that serves one
+partition (its lane, its reset register and its alignment buffer) is placed
+near that partition's pins.
+
+8.2 Partition
+-------------
+
+The master is drawn as the NW copy (R0), with the spine edge south and the
+inner edge east. The four CDF macros form a 2 x 2 block flush with the inner
+and far edges of the core, with their pin edges facing a central channel that
+holds the comparators. The two latent macros stand in the middle and the two
+weight macros at the outer end, each pair facing a channel, with the MAC array
+and the requantization unit beside the weights. The remaining logic lies in a
+band along the spine edge. About 200 spare cells are placed beside the
+requantization unit for later functional changes. Each macro has a keep-out
+halo of 1 um on all four sides.
+
+The outline is 186.024 x 108.000 um. Its core is flush with the far edge and is
+inset by 0.054 um on the outer edge, 0.048 um on the inner edge and 1.080 um
+(four rows) on the spine edge, where the pins are, which puts the core edges on
+the 0.054 um site grid. The core area is derived below from the planning
+figures, with the halos counted inside the core and merged where macros abut.
+
+==========================================  ============
+Item                                        Area (um2)
+==========================================  ============
+4 x fakeram_256x128 (16.72 x 84.0 um)       5,617.9
+4 x fakeram7_64x256 (33.25 x 46.8 um)       6,224.4
+Halos inside the core                       1,012.2
+Standard cells, 3,700 um2 at 53%            6,981.1
+Required core                               19,835.6
+Core 185.922 x 106.920 um                   19,878.8
+==========================================  ============
+
+Partition utilization is the area of the placed standard cells (taps included,
+fill and decap excluded) over the core area less the macros and their halos.
+This is the usual placement density of a macro-dominated block. The planning
+figures give 52.7%, and the floorplan check fails a layout above 53%. The
+utilisation_pct figure of the sign-off command counts the macros with the cells
+and is reported beside it, about 78% for the planning figures.
+
+8.3 Pins and placement rules
+----------------------------
+
+Every partition signal pin lies on the spine edge on M5, at two tracks' pitch
+(0.096 um). From the inner end the pins run in the order below, 1,227 of them
+from x = 185.004 um down to 67.308 um.
+
+==============================  ======
+Group                           Pins
+==============================  ======
+``clk``                         1
+``rst_n``                       1
+``slot_``, ``res_``             57
+``gout_``, ``gin_``             644
+``reg_``                        102
+``hyp_``                        258
+``lat_``                        130
+scan and test                   34
+==============================  ======
+
+The height is a whole number of row pairs (108.000 um = 200 x 0.54 um). A copy
+whose origin lies on the 0.54 um grid then keeps the alternation of rows and
+rails of the top on both sides, mirrored or not. The height is also a multiple
+of the 0.048 um M4 pitch, which keeps the M4 pins of the SRAMs flush with the
+far edge on track.
+
+M5 tracks lie at 0.012 + 0.048k um. A pin at x in the master lands at X0 + x in
+an R0 or MX copy, which is on track when X0 is a multiple of 0.048 um, and at
+X0 + W - x in an MY or R180 copy, which is on track only when X0 + W is 0.024
+um modulo 0.048. The width W = 186.024 um is 0.024 um modulo 0.048, and any
+copy whose origin is a multiple of 0.048 um in x is therefore on track. The
+origins of section 8.1 are 18 and 472 times 0.432 um in x, which also puts them
+on the 0.054 um site grid, and 17 and 274 row pairs in y.
+
+8.4 Routing layers
+------------------
+
+The layers are used as follows.
+
+=========  ===============  ===================================================
+Level      Signals          Supply
+=========  ===============  ===================================================
+Partition  M1 to M5         M5 straps, with an M5 grid over the SRAM supply pins
+Top        M1 to M7         M8 and M9 grid from the SoC's bumps at a 40 um pitch for each rail, M6 and M7 straps down to the partitions' M5 straps
+=========  ===============  ===================================================
+
+
+9 Clocking
+==========
+
+The ``clk`` pin sits at the southwest corner. A trunk on M6 and M7 with a
+non-default rule runs about 331 um to a root buffer at the die centre. From the
+root, four equal branches of about 20 um reach the partition clock pins at the
+partitions' inner corners, and a fifth feeds the spine's tree, which is
+balanced to the partitions' registers. Inside a partition the SRAM clock pins
+are balanced with the registers.
+
+The budget from the corner pin to any register or macro is 595 ps of insertion
+and 100 ps of skew across both levels, shared as below. About 280 ps of each
+path lies below the common trunk, and the 5% early and late derates on that
+part add 1.05 x 280 - 0.95 x 280 = 28 ps of skew. The nominal spread is
+therefore budgeted at 70 ps. The late derate on the whole 450 ps path adds 23
+ps of insertion.
+
+=========================================  ===========  ===========
+Segment                                    Insertion    Skew
+=========================================  ===========  ===========
+Corner pin to centre root                  170 ps       common
+Root to partition pins and spine           30 ps        5 ps
+Inside a partition, registers and SRAMs    250 ps       40 ps
+Spine against partition registers                       25 ps
+Derates                                    23 ps        28 ps
+Total against the limit                    473/595 ps   98/100 ps
+=========================================  ===========  ===========
+
+The tree is planned for a mean arrival of about 370 ps at SS, inside the 450 ps
+nominal budget, and the port registers are balanced with the other registers.
+The mean arrival at the port registers is the insertion delay that the
+neighbouring registers of the SoC must match (Coppermine-EPN Integration Notes,
+section 2). Port delays count from that mean arrival.
+
+``hclk`` enters on the west edge and clocks only the AHB slave, its half of the
+crossing and the hclk reset synchronizers. Clock gates are ICG cells behind
+``epn_clock_gate``.
+
+
+10 Resets
+=========
+
+``rst_n`` and ``hresetn`` are asynchronous at the pins. In each domain an
+``epn_reset_sync`` (asynchronous assertion, synchronous release, two stages)
+synchronizes its own reset, and a second one synchronizes the other domain's
+reset. A plain register after each synchronizer drives all synchronous resets
+of its domain. Assertion and release are then both aligned to the clock, and
+all registers enter reset on one edge. No register has an asynchronous reset
+outside ``epn_reset_sync``, because no ASAP7 scan flop has one. The partitions
+receive ``rst_n`` as a synchronous reset from a spine register placed near
+their pins.
+
+Both halves of the AHB crossing are held in reset while either reset is
+asserted. A reset of one domain alone can then neither replay nor invent a
+transfer. While the clk domain or the crossing is in reset, the AHB slave
+answers each access that needs the clk domain with ERROR, and an access
+outstanding when ``rst_n`` asserts completes with ERROR. The address-phase
+capture and the response logic of the AHB slave are not held by the delayed
+internal reset, and an access that starts right after ``hresetn`` rises is not
+lost. The outcome of each reset at the ports and the minimum reset lengths are
+given in the Coppermine-EPN Interface Specification, section 5.
+
+
+11 Test
+=======
+
+Scan is full. After the floorplan each flop is replaced by an ``SDFH`` cell,
+and after global placement the flops are stitched by location into chains of at
+most 300 flops, each within one clock domain. ``SDFH`` has only a QN output,
+and the chains invert. A bit shifted through a chain of n flops leaves it
+inverted when n is odd. Each level has ceil(n_clk/280) + ceil(n_hclk/280)
+chains, from its flop counts in each domain. Chains are planned at 280 flops to
+leave room for the uneven lengths of stitching by location.
+
+The chain counts are planning figures until the first synthesis sets them. The
+spine is planned at 3,030 clk flops and 40 hclk flops, which gives 11 + 1 = 12
+chains. A partition is planned at 16 chains, for up to 4,480 clk flops and none
+in hclk. The ``scan_in`` and ``scan_out`` ports of the top carry all chains of
+the spine and the four partitions, 12 + 4 x 16 = 76 in the planning figures.
+The RTL ties the scan outputs low, and scan is inserted in the layout.
+
+The clock gates have SE tied to ``scan_en`` and open while the chains shift.
+``test_mode`` bypasses the reset synchronizers, which puts both resets under
+direct control of their pins.
+
+
+12 Power and IR drop
+====================
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The figures below are at TT. The SRAM powers are estimates,
+2.0 mW for each ``fakeram_256x128`` and 3.0 mW for each ``fakeram7_64x256``,
+because the macro models carry no power data.
+
+===========  =============  ===========================================
+Level        IR-drop share  Power (planning)
+===========  =============  ===========================================
+Partition    1.0%           about 40 mW, of which SRAMs 20 mW (estimate)
+Top          2.0%           about 170 mW for the block
+===========  =============  ===========================================
+
+LVT and RVT cells are used freely. SLVT cells are at most 35% of the cells at
+each level.
+
+
+13 Verification and sign-off
+============================
+
+13.1 Reference model
+--------------------
+
+A bit-exact reference model in Python implements sections 3 and 4 in integers.
+It generates the test cases with their expected lane results, latents, indices
+and means, and its directed checks cover the mean and scale end points of
+sections 3.3 and 3.4 and the latent example of section 3.5.
+
+13.2 Testbench
+--------------
+
+The self-checking top-level testbench is written from this specification,
+independently of the RTL. The partition is tested where it stands, inside the
+top. The bench compares each lane result and each latent beat with the model.
+It thereby checks the indices (through the start and frequency of the chosen
+row) and the means (through the latents). It checks the valid/ready rules at
+all ports. Its runs are listed below.
+
+===================  ==========================================================
+Run                  Covers
+===================  ==========================================================
++test=workload       sustained throughput with all interfaces free-flowing, the figures ``nonanchor_cycles`` (at most 400), ``anchor_cycles`` (at most 256) and ``slot_latency_cycles`` (at most 7), and the activity for power
++test=widths         widths 1 to 4, the anchor-pass end, the written flags and the end of an image
++test=pause          a lane paused mid-row, then random pauses on one lane at a time, which tests the barrier
++test=onedeep        a hyperprior source that offers p+1 only after the latent of p was taken
++test=extremes       crafted means and scales at the end points of sections 3.3 and 3.4, means beyond int8, slots at 0, 65535 and exact CDF values
++test=backpressure   random gaps and back-pressure on all interfaces at once (seeds 1 and 7)
++test=latstall       ``lat_ready`` held low for thousands of cycles while the decoder keeps offering slots
++test=host           the register map, illegal sizes and alignments, unmapped addresses, access while the engine runs, memory read-back
++test=reset_clk      ``rst_n`` alone at its minimum length in mid-traffic, and an access in the first hclk cycle after it
++test=reset_hclk     ``hresetn`` alone in mid-traffic, and a write in the first hclk cycle after it
++test=reset_both     both resets together, then each reset alone in each cycle of one crossing (seed 2)
+===================  ==========================================================
+
+The sign-off command runs the bench in Verilator on the RTL and the netlists,
+with coverage and mutants. The simulator also runs the reset runs from a random
+start state.
+
+13.3 Project checks
+-------------------
+
+Short scripts of the project cover what the sign-off command does not measure,
+as listed below.
+
+==============================  ================================================
+Check                           Measures
+==============================  ================================================
+Floorplan and scan check        utilization as section 8.2 defines it, keep-outs, pin sides and tracks of all four copies, macro orientation, chain lengths and domains, routing layers
+Insertion and skew check        insertion and skew from the corner pin at each corner, nominal and derated, both held to section 9
+Flat timing                     setup and hold across both levels with extracted parasitics, in both modes
+Scan shift simulation           a pattern shifted through each chain, inversions included
+Four-state reset simulation     no control output unknown after reset
+Vt mix                          SLVT share of the cells at each level
+All-gather latency              register stages from each ``gout`` register to the ``gin`` registers
+==============================  ================================================
+
+The floorplan check is seen to fail once on a bad input. The cell and flop
+counts of each level are recorded in runs/ at each synthesis.
+
+13.4 Sign-off
+-------------
+
+Each level is signed off by a configuration of its own, the partition first and
+then the top. Continuous integration runs the lock, design and bench checks,
+the flow of the partition through global placement with the floorplan check, an
+early sign-off of each level, and the equivalence of the placed netlist to the
+RTL. The full sign-off rebuilds all levels from a clean checkout to GDS and
+runs the sign-off command and the checks of section 13.3. The design is signed
+off when one such run passes at all levels.
