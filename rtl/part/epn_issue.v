@@ -1,0 +1,240 @@
+// ============================================================================
+// epn_issue.v : pass counters, weight addresses, MAC operands
+// ============================================================================
+module epn_issue (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        job_start,
+    input  wire [1:0]  job_type,
+    input  wire        job_anchor,
+    input  wire        job_parity,
+    input  wire [35:0] job_taps,
+    input  wire [3:0]  job_tap_inside,
+    output wire        issue_free,
+
+    output wire        pass_load,
+    output reg         next_bank,
+    output reg         pass_active,
+    output wire        last_pass,
+    output wire        late_in_pass,
+    output reg  [1:0]  pass_type,
+    output reg  [1:0]  pass_number,
+
+    output wire        tap_load,
+    output wire        tap_read,
+    output wire [8:0]  tap_addr,
+
+    output wire        stream_valid,
+    output wire [8:0]  stream_addr,
+
+    output wire        operand_parity,
+    output wire [4:0]  operand_pair,
+    output wire [2:0]  tap_pair,
+    input  wire [15:0] hyp_pair_data,
+    input  wire [15:0] context_pair_data,
+    input  wire [15:0] hidden_pair_data,
+    input  wire [15:0] tap_pair_data,
+    output wire        hyp_release,
+
+    output reg         mac_valid,
+    output reg         mac_first,
+    output reg         mac_last,
+    output reg  [15:0] mac_act,
+    output reg  [1:0]  mac_type,
+    output reg  [1:0]  mac_pass,
+    output reg         mac_bank,
+    output reg         mac_parity
+);
+
+    localparam [1:0] JOB_CONTEXT = 2'd0;
+    localparam [1:0] JOB_HIDDEN  = 2'd1;
+    localparam [1:0] JOB_HEAD    = 2'd2;
+
+    // ------------------------------------------------------------------------
+    // Pass counter
+    // ------------------------------------------------------------------------
+    reg  [6:0]  cycle;
+    reg         pass_anchor;
+    reg         pass_parity;
+    reg         pass_bank;
+    reg  [35:0] pass_taps;
+    reg  [3:0]  pass_tap_inside;
+
+    reg  [6:0]  cycle_end;
+
+    always @(*) begin
+        case (pass_type)
+            JOB_CONTEXT: cycle_end = 7'd71;
+            JOB_HIDDEN:  cycle_end = 7'd63;
+            default:     cycle_end = 7'd31;
+        endcase
+    end
+
+    wire pass_end = pass_active && cycle == cycle_end;
+    wire job_end  = pass_end && last_pass;
+
+    assign last_pass    = (pass_type == JOB_HEAD) ? (pass_number == 2'd3) : (pass_number == 2'd1);
+    assign late_in_pass = cycle[6:4] != 3'd0;
+    assign issue_free   = !pass_active || job_end;
+    assign pass_load    = job_start || (pass_end && !last_pass);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pass_active <= 1'b0;
+            next_bank   <= 1'b0;
+        end else begin
+            if (job_start) begin
+                pass_active <= 1'b1;
+                pass_number <= 2'd0;
+                cycle       <= 7'd0;
+            end else if (job_end) begin
+                pass_active <= 1'b0;
+            end else if (pass_end) begin
+                pass_number <= pass_number + 2'd1;
+                cycle       <= 7'd0;
+            end else if (pass_active) begin
+                cycle <= cycle + 7'd1;
+            end
+            if (pass_load)
+                next_bank <= ~next_bank;
+        end
+        if (job_start) begin
+            pass_type       <= job_type;
+            pass_anchor     <= job_anchor;
+            pass_parity     <= job_parity;
+            pass_taps       <= job_taps;
+            pass_tap_inside <= job_tap_inside;
+        end
+        if (pass_load)
+            pass_bank <= next_bank;
+    end
+
+    // ------------------------------------------------------------------------
+    // Context taps
+    // ------------------------------------------------------------------------
+    // Tap t of the 3x3 window covers cycles 8t..8t+7. Only the edge
+    // neighbours (t = 1, 3, 5, 7) are anchors; the other taps read zero.
+    wire [3:0] tap = cycle[6:3];
+    wire [1:0] tap_neighbour = tap[2:1];
+
+    assign tap_load = pass_active && pass_type == JOB_CONTEXT && cycle[2:0] == 3'd0;
+    assign tap_read = tap_load && tap[0] && !tap[3] && pass_tap_inside[tap_neighbour];
+    assign tap_addr = pass_taps[9*tap_neighbour +: 9];
+
+    // ------------------------------------------------------------------------
+    // Weight address stage
+    // ------------------------------------------------------------------------
+    reg        s1_valid;
+    reg  [1:0] s1_type;
+    reg  [1:0] s1_pass;
+    reg  [6:0] s1_cycle;
+    reg        s1_first;
+    reg        s1_last;
+    reg        s1_job_last;
+    reg        s1_anchor;
+    reg        s1_parity;
+    reg        s1_bank;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            s1_valid <= 1'b0;
+        else
+            s1_valid <= pass_active;
+        s1_type     <= pass_type;
+        s1_pass     <= pass_number;
+        s1_cycle    <= cycle;
+        s1_first    <= cycle == 7'd0;
+        s1_last     <= pass_end;
+        s1_job_last <= job_end;
+        s1_anchor   <= pass_anchor;
+        s1_parity   <= pass_parity;
+        s1_bank     <= pass_bank;
+    end
+
+    reg [8:0] weight_base;
+
+    always @(*) begin
+        case (s1_type)
+            JOB_CONTEXT: weight_base = s1_pass[0] ? 9'd72 : 9'd0;
+            JOB_HIDDEN:  weight_base = s1_pass[0] ? 9'd208 : 9'd144;
+            default:     weight_base = 9'd272 + {2'd0, s1_pass, 5'd0};
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Weight read and operand stage
+    // ------------------------------------------------------------------------
+    reg        s2_valid;
+    reg  [1:0] s2_type;
+    reg  [1:0] s2_pass;
+    reg  [6:0] s2_cycle;
+    reg        s2_first;
+    reg        s2_last;
+    reg        s2_job_last;
+    reg        s2_anchor;
+    reg        s2_parity;
+    reg        s2_bank;
+    reg  [8:0] s2_addr;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            s2_valid <= 1'b0;
+        else
+            s2_valid <= s1_valid;
+        s2_type     <= s1_type;
+        s2_pass     <= s1_pass;
+        s2_cycle    <= s1_cycle;
+        s2_first    <= s1_first;
+        s2_last     <= s1_last;
+        s2_job_last <= s1_job_last;
+        s2_anchor   <= s1_anchor;
+        s2_parity   <= s1_parity;
+        s2_bank     <= s1_bank;
+        s2_addr     <= weight_base + {2'd0, s1_cycle};
+    end
+
+    assign stream_valid   = s2_valid;
+    assign stream_addr    = s2_addr;
+    assign operand_parity = s2_parity;
+    assign operand_pair   = s2_cycle[4:0];
+    assign tap_pair       = s2_cycle[2:0];
+    assign hyp_release    = s2_valid && s2_type == JOB_HIDDEN && s2_job_last;
+
+    // Hidden inputs 0..63 are the hyperprior, 64..127 the gathered context,
+    // which an anchor does not have.
+    reg [15:0] operand;
+
+    always @(*) begin
+        case (s2_type)
+            JOB_CONTEXT: operand = tap_pair_data;
+            JOB_HIDDEN:  operand = !s2_cycle[5] ? hyp_pair_data :
+                                   s2_anchor    ? 16'd0 : context_pair_data;
+            default:     operand = hidden_pair_data;
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // MAC input stage
+    // ------------------------------------------------------------------------
+    always @(posedge clk) begin
+        if (!rst_n)
+            mac_valid <= 1'b0;
+        else
+            mac_valid <= s2_valid;
+        mac_first  <= s2_valid && s2_first;
+        mac_last   <= s2_valid && s2_last;
+        mac_act    <= operand;
+        mac_type   <= s2_type;
+        mac_pass   <= s2_pass;
+        mac_bank   <= s2_bank;
+        mac_parity <= s2_parity;
+    end
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+    job_start_when_free: assert property (@(posedge clk) disable iff (!rst_n)
+        job_start |-> issue_free);
+
+endmodule
