@@ -17,6 +17,25 @@ sdc  = ["constraints/epn_part.sdc"]
 name = "shift"
 sdc  = ["constraints/epn_part.sdc"]
 
+# Port budgets: 60% of each period outside the partition and 40% inside, one
+# set for all four placed orientations (Coppermine-EPN Interface
+# Specification, section 6).
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5658]
+output_ns = [0.0, 0.5658]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]

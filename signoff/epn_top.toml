@@ -28,10 +28,18 @@ model = ["tb/models/fakeram7_64x256.v"]
 
 [[macro]]
 name   = "epn_part"
-lef    = "build/part/views/epn_part.lef"
+lef    = "build/top_views/epn_part.lef"
 gds    = "build/part/final.gds"
-lib    = { slow = "build/part/views/epn_part_slow.lib", typical = "build/part/views/epn_part_typical.lib", fast = "build/part/views/epn_part_fast.lib" }
+lib    = { slow = "build/top_views/epn_part_SS.lib", typical = "build/top_views/epn_part_TT.lib", fast = "build/top_views/epn_part_FF.lib" }
 report = "build/signoff/epn_part/report.json"
+
+# Scan ports carry no functional data, so in func mode they get a small
+# external delay only to keep every path constrained.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0943]
+output_ns = [0.0, 0.0943]
 
 [sim]
 models = ["tb/models/ICGx1_ASAP7_75t_R.v"]

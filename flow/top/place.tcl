@@ -1,0 +1,104 @@
+# ============================================================================
+# place.tcl : port buffers, global placement and repair of the spine
+# ============================================================================
+
+source flow/top/setup.tcl
+
+set stage place
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
+
+read_timing_views
+read_db $top_dir/1_floorplan.odb
+read_constraints
+set_dont_use $repair_dont_use
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# buffer_ports leaves out the ports under case analysis, so scan_en and
+# test_mode get theirs by hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$block findBTerm $port] getNet] \
+        -buffer_name ${port}_port_buffer -net_name ${port}_port_net
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+set place_density 0.60
+
+global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source flow/top/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -format end > $top_dir/2_place_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $top_dir/2_place_worst.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $top_dir/2_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $top_dir/2_place_electrical.rpt
+report_design_area
+
+save_stage 2_place
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $top_dir/2_place.v
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+# Utilization counts the standard cells with taps over the core less the
+# partitions and their halos.
+set dbu        [$block getDbUnitsPerMicron]
+set part_halo  1.08
+set cell_count 0
+set cell_area  0.0
+set part_area  0.0
+array set vt_count {R 0 L 0 SL 0}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set part_area [expr {$part_area + ([$master getWidth] / double($dbu) + 2 * $part_halo) \
+                                        * ([$master getHeight] / double($dbu) + 2 * $part_halo)}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] eq "CORE_WELLTAP"} continue
+    incr cell_count
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} { incr vt_count($vt) }
+}
+set core      [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+
+puts [format "place: %d cells, RVT %d, LVT %d, SLVT %d (%.1f %%)" $cell_count \
+    $vt_count(R) $vt_count(L) $vt_count(SL) [expr {100.0 * $vt_count(SL) / $cell_count}]]
+puts [format "place: cell area %.1f um2, utilization %.1f %% of %.1f um2 outside the partitions" \
+    $cell_area [expr {100.0 * $cell_area / ($core_area - $part_area)}] [expr {$core_area - $part_area}]]
+
+set slack_target -47.0
+set worst [worst_slack -max]
+puts [format "place: worst setup slack %.1f ps, TNS %.1f ps, against a target of %.1f ps" \
+    $worst [total_negative_slack -max] $slack_target]
+if {$worst < $slack_target} {
+    puts "place: the placed slack target is missed"
+}

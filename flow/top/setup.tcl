@@ -1,0 +1,70 @@
+# ============================================================================
+# setup.tcl : kit views, partition views and settings for the top
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lef_dir  $platform/lef
+set lib_dir  $platform/lib/NLDM
+
+set top_dir    $::env(TOP_DIR)
+set views_dir  $::env(VIEWS_DIR)
+set top_sdc    constraints/epn_top.sdc
+set vt_flavors {R L SL}
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+proc read_physical_views {} {
+    global lef_dir views_dir vt_flavors
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach vt $vt_flavors {
+        read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $views_dir/epn_part.lef
+}
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+# The cells' Liberty is in ps and fF and comes first, because the first file
+# read sets the units of the SDC.
+proc read_cell_timing {corner} {
+    global lib_dir vt_flavors
+    foreach vt $vt_flavors {
+        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    }
+}
+
+proc read_timing_views {{corner SS}} {
+    global views_dir
+    read_cell_timing $corner
+    read_liberty $views_dir/epn_part_$corner.lib
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and wire estimates
+# ----------------------------------------------------------------------------
+proc read_constraints {} {
+    global platform top_sdc
+    set ::SIGNOFF_MODE func
+    read_sdc $top_sdc
+    source $platform/setRC.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Cells barred from repair
+# ----------------------------------------------------------------------------
+set repair_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7* ICG*_ASAP7*}
+
+# ----------------------------------------------------------------------------
+# Stage results
+# ----------------------------------------------------------------------------
+proc save_stage {name} {
+    global top_dir
+    write_db  $top_dir/$name.odb
+    write_def $top_dir/$name.def
+}
