@@ -83,6 +83,25 @@ module epn_compute #(
         height_pin   <= height;
     end
 
+    // Host requests are taken into a register first, because they come
+    // from the register target across the partition.
+    reg         host_valid;
+    reg         host_write;
+    reg         host_sel;
+    reg [8:0]   host_addr;
+    reg [127:0] host_wdata;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            host_valid <= 1'b0;
+        else
+            host_valid <= mem_valid;
+        host_write <= mem_write;
+        host_sel   <= mem_sel;
+        host_addr  <= mem_addr;
+        host_wdata <= mem_wdata;
+    end
+
     // ------------------------------------------------------------------------
     // Sequencer
     // ------------------------------------------------------------------------
@@ -151,7 +170,7 @@ module epn_compute #(
     wire        stream_valid;
     wire [8:0]  stream_addr;
     wire        operand_parity;
-    wire [4:0]  operand_pair;
+    wire [31:0] operand_select;
     wire [2:0]  tap_pair;
     wire [15:0] hyp_pair_data;
     wire [15:0] context_pair_data;
@@ -190,7 +209,7 @@ module epn_compute #(
         .stream_valid      (stream_valid),
         .stream_addr       (stream_addr),
         .operand_parity    (operand_parity),
-        .operand_pair      (operand_pair),
+        .operand_select    (operand_select),
         .tap_pair          (tap_pair),
         .hyp_pair_data     (hyp_pair_data),
         .context_pair_data (context_pair_data),
@@ -240,10 +259,10 @@ module epn_compute #(
         .offset_grant  (offset_grant),
         .offset_return (offset_return),
         .offset_data   (offset_data),
-        .host_valid    (mem_valid && !mem_sel),
-        .host_write    (mem_write),
-        .host_addr     (mem_addr),
-        .host_wdata    (mem_wdata),
+        .host_valid    (host_valid && !host_sel),
+        .host_write    (host_write),
+        .host_addr     (host_addr),
+        .host_wdata    (host_wdata),
         .host_return   (weight_host_return),
         .host_data     (weight_host_data)
     );
@@ -322,10 +341,10 @@ module epn_compute #(
         .flag_clear_index ({job_addr[8:7], job_addr[6:1]}),
         .flag_index       (flag_index),
         .flag_written     (flag_written),
-        .host_valid       (mem_valid && mem_sel),
-        .host_write       (mem_write),
-        .host_addr        (mem_addr),
-        .host_wdata       (mem_wdata),
+        .host_valid       (host_valid && host_sel),
+        .host_write       (host_write),
+        .host_addr        (host_addr),
+        .host_wdata       (host_wdata),
         .host_return      (latent_host_return),
         .host_data        (latent_host_data)
     );
@@ -344,7 +363,7 @@ module epn_compute #(
         .hyp_free     (hyp_free),
         .present      (hyp_present),
         .read_slot    (operand_parity),
-        .read_pair    (operand_pair),
+        .read_select  (operand_select),
         .read_data    (hyp_pair_data)
     );
 
@@ -365,10 +384,9 @@ module epn_compute #(
         .hidden_consume_parity (job_parity),
         .context_present       (context_present),
         .hidden_present        (hidden_present),
-        .context_pair          (operand_pair),
+        .read_select           (operand_select),
         .context_data          (context_pair_data),
         .hidden_slot           (operand_parity),
-        .hidden_pair           (operand_pair),
         .hidden_data           (hidden_pair_data)
     );
 

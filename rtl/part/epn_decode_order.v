@@ -20,10 +20,18 @@ module epn_decode_order (
     // ------------------------------------------------------------------------
     // Next pass
     // ------------------------------------------------------------------------
+    // Image limits, from pin registers that are static while busy
+    reg  [11:0] last_row;
+    reg  [8:0]  column_limit;
+
+    always @(posedge clk) begin
+        last_row     <= height - 12'd1;
+        column_limit <= {1'b0, width} - 9'd2;
+    end
+
     wire [7:0]  column_step = {1'b0, column} + 8'd2;
-    wire        pass_ends   = (column_step >= width);
-    wire [12:0] row_wide    = {1'b0, row};
-    wire [12:0] last_row    = {1'b0, height} - 13'd1;
+    wire        pass_ends   = $signed({2'b00, column}) >= $signed(column_limit);
+    wire [11:0] rows_left   = last_row - row;
 
     reg         next_anchor;
     reg  [11:0] next_row;
@@ -37,16 +45,16 @@ module epn_decode_order (
         if (anchor) begin
             if (row != 12'd0) begin
                 next_row = row - 12'd1;
-            end else if (height != 12'd1) begin
+            end else if (last_row != 12'd0) begin
                 next_anchor = 1'b1;
                 next_row    = 12'd1;
             end
         end else begin
-            if (row_wide + 13'd2 <= last_row) begin
+            if (rows_left >= 12'd2) begin
                 next_anchor = 1'b1;
                 next_row    = row + 12'd2;
-            end else if (row_wide + 13'd1 == last_row) begin
-                next_row = last_row[11:0];
+            end else if (rows_left == 12'd1) begin
+                next_row = last_row;
             end else begin
                 next_done = 1'b1;
             end
@@ -59,30 +67,52 @@ module epn_decode_order (
     // ------------------------------------------------------------------------
     // Position register
     // ------------------------------------------------------------------------
-    assign valid   = !done && ({1'b0, column} < width);
-    assign settled = done || valid;
+    // The next position is prepared one cycle ahead in registers, so a step
+    // leaves the walker unsettled for one cycle.
+    reg        fresh;
+    reg        in_image;
+    reg        step_ends;
+    reg        step_anchor;
+    reg [11:0] step_row;
+    reg [6:0]  step_column;
+    reg        step_done;
 
-    // An empty pass (width 1, wrong parity) is left on the next edge.
+    always @(posedge clk) begin
+        in_image      <= !done && ({1'b0, column} < width);
+        step_ends   <= pass_ends;
+        step_anchor <= next_anchor;
+        step_row    <= next_row;
+        step_column <= pass_ends ? first_column : column_step[6:0];
+        step_done   <= next_done;
+    end
+
+    assign valid   = fresh && in_image;
+    assign settled = fresh && (done || in_image);
+
+    // An empty pass (width 1, wrong parity) is left as soon as it is seen.
     always @(posedge clk) begin
         if (!rst_n) begin
             row    <= 12'd0;
             column <= 7'd0;
             anchor <= 1'b1;
             done   <= 1'b1;
+            fresh  <= 1'b0;
         end else if (init) begin
             row    <= 12'd0;
             column <= 7'd0;
             anchor <= 1'b1;
             done   <= 1'b0;
-        end else if (!done && (step || !settled)) begin
-            if (!pass_ends) begin
-                column <= column_step[6:0];
-            end else begin
-                anchor <= next_anchor;
-                row    <= next_row;
-                column <= first_column;
-                done   <= next_done;
+            fresh  <= 1'b0;
+        end else if (fresh && !done && (step || !in_image)) begin
+            column <= step_column;
+            fresh  <= 1'b0;
+            if (step_ends) begin
+                anchor <= step_anchor;
+                row    <= step_row;
+                done   <= step_done;
             end
+        end else begin
+            fresh <= 1'b1;
         end
     end
 

@@ -19,11 +19,10 @@ module epn_gather_buffer (
     output reg          context_present,
     output reg  [1:0]   hidden_present,
 
-    input  wire [4:0]   context_pair,
-    output wire [15:0]  context_data,
+    input  wire [31:0]  read_select,
+    output reg  [15:0]  context_data,
     input  wire         hidden_slot,
-    input  wire [4:0]   hidden_pair,
-    output wire [15:0]  hidden_data
+    output reg  [15:0]  hidden_data
 );
 
     // ------------------------------------------------------------------------
@@ -111,8 +110,16 @@ module epn_gather_buffer (
 
     wire [511:0] hidden_read = hidden_slot ? hidden_vector_1 : hidden_vector_0;
 
-    assign context_data = context_vector[16*context_pair +: 16];
-    assign hidden_data  = hidden_read[16*hidden_pair +: 16];
+    integer p;
+
+    always @(*) begin
+        context_data = 16'd0;
+        hidden_data  = 16'd0;
+        for (p = 0; p < 32; p = p + 1) begin
+            context_data = context_data | ({16{read_select[p]}} & context_vector[16*p +: 16]);
+            hidden_data  = hidden_data  | ({16{read_select[p]}} & hidden_read[16*p +: 16]);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Assertions

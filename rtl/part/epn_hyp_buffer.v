@@ -15,8 +15,8 @@ module epn_hyp_buffer (
     output wire         present,
 
     input  wire         read_slot,
-    input  wire [4:0]   read_pair,
-    output wire [15:0]  read_data
+    input  wire [31:0]  read_select,
+    output reg  [15:0]  read_data
 );
 
     // ------------------------------------------------------------------------
@@ -53,7 +53,7 @@ module epn_hyp_buffer (
     // ------------------------------------------------------------------------
     // Beat banks, one gated clock each
     // ------------------------------------------------------------------------
-    // Bank {slot, beat} holds channels 32 * beat .. 32 * beat + 31.
+    // Bank {slot, beat} holds channels 32 * beat to 32 * beat + 31.
     wire [255:0] bank [0:3];
 
     genvar b;
@@ -77,9 +77,16 @@ module epn_hyp_buffer (
         end
     endgenerate
 
-    wire [255:0] read_bank = bank[{read_slot, read_pair[4]}];
+    // Pair p holds channels 2p and 2p + 1
+    wire [511:0] read_position = read_slot ? {bank[3], bank[2]} : {bank[1], bank[0]};
 
-    assign read_data = read_bank[16*read_pair[3:0] +: 16];
+    integer p;
+
+    always @(*) begin
+        read_data = 16'd0;
+        for (p = 0; p < 32; p = p + 1)
+            read_data = read_data | ({16{read_select[p]}} & read_position[16*p +: 16]);
+    end
 
     // ------------------------------------------------------------------------
     // Assertions

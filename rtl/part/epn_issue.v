@@ -29,7 +29,7 @@ module epn_issue (
     output wire [8:0]  stream_addr,
 
     output wire        operand_parity,
-    output wire [4:0]  operand_pair,
+    output reg  [31:0] operand_select,
     output wire [2:0]  tap_pair,
     input  wire [15:0] hyp_pair_data,
     input  wire [15:0] context_pair_data,
@@ -61,6 +61,9 @@ module epn_issue (
     reg  [35:0] pass_taps;
     reg  [3:0]  pass_tap_inside;
 
+    reg         pass_end_next;
+    reg         pass_last;
+
     reg  [6:0]  cycle_end;
 
     always @(*) begin
@@ -71,33 +74,42 @@ module epn_issue (
         endcase
     end
 
-    wire pass_end = pass_active && cycle == cycle_end;
-    wire job_end  = pass_end && last_pass;
+    // End-of-pass and last-pass are kept one cycle ahead in registers, so
+    // the job start that follows a job end is two gates deep.
+    wire pass_end = pass_active && pass_end_next;
+    wire job_end  = pass_end && pass_last;
 
-    assign last_pass    = (pass_type == JOB_HEAD) ? (pass_number == 2'd3) : (pass_number == 2'd1);
+    assign last_pass    = pass_last;
     assign late_in_pass = cycle[6:4] != 3'd0;
     assign issue_free   = !pass_active || job_end;
-    assign pass_load    = job_start || (pass_end && !last_pass);
+    assign pass_load    = job_start || (pass_end && !pass_last);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            pass_active <= 1'b0;
-            next_bank   <= 1'b0;
+            pass_active   <= 1'b0;
+            pass_number   <= 2'd0;
+            pass_last     <= 1'b0;
+            pass_end_next <= 1'b0;
+            cycle         <= 7'd0;
+            next_bank     <= 1'b0;
         end else begin
             if (job_start) begin
                 pass_active <= 1'b1;
                 pass_number <= 2'd0;
+                pass_last   <= 1'b0;
                 cycle       <= 7'd0;
             end else if (job_end) begin
                 pass_active <= 1'b0;
             end else if (pass_end) begin
                 pass_number <= pass_number + 2'd1;
+                pass_last   <= (pass_type == JOB_HEAD) ? (pass_number == 2'd2) : 1'b1;
                 cycle       <= 7'd0;
             end else if (pass_active) begin
                 cycle <= cycle + 7'd1;
             end
             if (pass_load)
                 next_bank <= ~next_bank;
+            pass_end_next <= pass_active && !pass_end && (cycle + 7'd1 == cycle_end);
         end
         if (job_start) begin
             pass_type       <= job_type;
@@ -113,8 +125,8 @@ module epn_issue (
     // ------------------------------------------------------------------------
     // Context taps
     // ------------------------------------------------------------------------
-    // Tap t of the 3x3 window covers cycles 8t..8t+7. Only the edge
-    // neighbours (t = 1, 3, 5, 7) are anchors; the other taps read zero.
+    // Tap t of the 3x3 window covers cycles 8t to 8t+7. Only the edge
+    // neighbours (t = 1, 3, 5, 7) are anchors, and the other taps read zero.
     wire [3:0] tap = cycle[6:3];
     wire [1:0] tap_neighbour = tap[2:1];
 
@@ -194,15 +206,18 @@ module epn_issue (
         s2_addr     <= weight_base + {2'd0, s1_cycle};
     end
 
+    // Buffer reads take the pair one-hot, decoded a stage early
+    always @(posedge clk)
+        operand_select <= 32'd1 << s1_cycle[4:0];
+
     assign stream_valid   = s2_valid;
     assign stream_addr    = s2_addr;
     assign operand_parity = s2_parity;
-    assign operand_pair   = s2_cycle[4:0];
     assign tap_pair       = s2_cycle[2:0];
     assign hyp_release    = s2_valid && s2_type == JOB_HIDDEN && s2_job_last;
 
-    // Hidden inputs 0..63 are the hyperprior, 64..127 the gathered context,
-    // which an anchor does not have.
+    // Hidden inputs 64 to 127 are the gathered context, which is zero for
+    // an anchor.
     reg [15:0] operand;
 
     always @(*) begin
@@ -234,7 +249,7 @@ module epn_issue (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    job_start_when_free: assert property (@(posedge clk) disable iff (!rst_n)
-        job_start |-> issue_free);
+    job_start_after_last_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+        (job_start && pass_active) |-> (cycle == cycle_end && last_pass));
 
 endmodule

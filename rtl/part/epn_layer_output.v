@@ -209,7 +209,7 @@ module epn_layer_output (
         scale_parity  <= out_parity;
     end
 
-    // Position of each head, by parity; the next head of the same parity
+    // Position of each head, by parity. The next head of the same parity
     // starts long after the last push of this one.
     reg [8:0] head_addr_slot   [0:1];
     reg       head_anchor_slot [0:1];

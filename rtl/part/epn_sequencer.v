@@ -38,7 +38,7 @@ module epn_sequencer (
     localparam [1:0] JOB_HIDDEN  = 2'd1;
     localparam [1:0] JOB_HEAD    = 2'd2;
 
-    // Period orders; the period of position q runs C(q), H(q) and D(q-1)
+    // Period orders. The period of position q runs C(q), H(q) and D(q-1).
     localparam [2:0] ORDER_NONE  = 3'd0;
     localparam [2:0] ORDER_FIRST = 3'd1;
     localparam [2:0] ORDER_HD    = 3'd2;
@@ -117,7 +117,8 @@ module epn_sequencer (
         endcase
     end
 
-    wire period_done = (phase == order_length);
+    reg  period_done;
+
     wire fill        = active && !job_valid;
     wire take        = fill && !period_done;
     wire advance     = fill && period_done && order_settled;
@@ -149,15 +150,18 @@ module epn_sequencer (
             position_parity <= 1'b0;
             order           <= ORDER_NONE;
             phase           <= 2'd0;
+            period_done     <= 1'b1;
         end else if (image_init) begin
             active         <= 1'b1;
             current_valid  <= 1'b0;
             order          <= ORDER_NONE;
             phase          <= 2'd0;
+            period_done    <= 1'b1;
         end else if (image_end) begin
-            active <= 1'b0;
-            order  <= ORDER_NONE;
-            phase  <= 2'd0;
+            active      <= 1'b0;
+            order       <= ORDER_NONE;
+            phase       <= 2'd0;
+            period_done <= 1'b1;
         end else if (advance) begin
             previous_addr   <= {current_row[1:0], current_column};
             previous_anchor <= current_anchor;
@@ -169,10 +173,12 @@ module epn_sequencer (
             current_parity  <= position_parity;
             if (order_valid)
                 position_parity <= ~position_parity;
-            order <= next_order;
-            phase <= 2'd0;
+            order       <= next_order;
+            phase       <= 2'd0;
+            period_done <= 1'b0;
         end else if (take) begin
-            phase <= phase + 2'd1;
+            phase       <= phase + 2'd1;
+            period_done <= (phase + 2'd1 == order_length);
         end
     end
 
@@ -227,21 +233,30 @@ module epn_sequencer (
     // Anchor written flags of the context window
     // ------------------------------------------------------------------------
     reg  [2:0] check_tap;
+    reg  [1:0] check_wait;
+    reg  [7:0] check_index;
+    reg        check_inside;
+    reg        check_pass;
 
-    wire [8:0] check_addr   = job_taps[9*check_tap[1:0] +: 9];
-    wire       check_inside = job_tap_inside[check_tap[1:0]];
-    wire       check_pass   = !check_inside || flag_written;
+    wire [8:0] check_addr = job_taps[9*check_tap[1:0] +: 9];
 
-    assign flag_index = {check_addr[8:7], check_addr[6:1]};
+    assign flag_index = check_index;
 
-    // A flag once seen set stays set until this context job has started.
+    // The lookup takes two registers, so each tap waits two cycles for its
+    // own result. A flag once seen set stays set until this job has started.
     always @(posedge clk) begin
-        if (!rst_n)
-            check_tap <= 3'd0;
-        else if (take)
-            check_tap <= 3'd0;
-        else if (job_valid && job_type == JOB_CONTEXT && !check_tap[2] && check_pass)
-            check_tap <= check_tap + 3'd1;
+        check_index  <= {check_addr[8:7], check_addr[6:1]};
+        check_inside <= job_tap_inside[check_tap[1:0]];
+        check_pass   <= !check_inside || flag_written;
+        if (!rst_n || take) begin
+            check_tap  <= 3'd0;
+            check_wait <= 2'd2;
+        end else if (check_wait != 2'd0) begin
+            check_wait <= check_wait - 2'd1;
+        end else if (job_valid && job_type == JOB_CONTEXT && !check_tap[2] && check_pass) begin
+            check_tap  <= check_tap + 3'd1;
+            check_wait <= 2'd2;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -289,11 +304,11 @@ module epn_sequencer (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    start_only_when_free: assert property (@(posedge clk) disable iff (!rst_n)
-        job_start |-> issue_free);
-
     start_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
         job_start |-> ready);
+
+    ready_until_start: assert property (@(posedge clk) disable iff (!rst_n)
+        (ready && !job_start) |=> ready);
 
     reservations_in_range: assert property (@(posedge clk) disable iff (!rst_n)
         reserved <= 6'd32);

@@ -34,7 +34,7 @@ module epn_weight_memory (
     // ------------------------------------------------------------------------
     // The weight stream alternates macros every cycle, so each macro is free
     // every other cycle for parameter and offset reads. Host access only
-    // happens while the engine is idle.
+    // happens while the engine is idle and is left out of the grants.
     wire [1:0] host_hit;
     wire [1:0] stream_hit;
     wire [1:0] param_hit;
@@ -49,10 +49,9 @@ module epn_weight_memory (
         for (m = 0; m < 2; m = m + 1) begin : macro
             assign host_hit[m]   = host_valid && host_addr[0] == m;
             assign stream_hit[m] = stream_valid && stream_addr[0] == m;
-            assign param_hit[m]  = param_valid && param_addr[0] == m &&
-                                   !host_hit[m] && !stream_hit[m];
+            assign param_hit[m]  = param_valid && param_addr[0] == m && !stream_hit[m];
             assign offset_hit[m] = offset_valid && offset_addr[0] == m &&
-                                   !host_hit[m] && !stream_hit[m] && !param_hit[m];
+                                   !stream_hit[m] && !param_hit[m];
 
             assign macro_ce[m] = host_hit[m] || stream_hit[m] || param_hit[m] || offset_hit[m];
             assign macro_we[m] = host_hit[m] && host_write;
@@ -108,6 +107,6 @@ module epn_weight_memory (
     // Assertions
     // ------------------------------------------------------------------------
     host_only_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
-        host_valid |-> !stream_valid);
+        host_valid |-> !stream_valid && !param_valid && !offset_valid);
 
 endmodule

@@ -96,7 +96,7 @@ module tb_epn_compute;
     end
 
     // ------------------------------------------------------------------------
-    // Spine: all-gather register and barrier register
+    // Spine gather and barrier registers
     // ------------------------------------------------------------------------
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -682,7 +682,7 @@ module tb_epn_compute;
         nonanchor_best  = 1 << 30;
         anchor_count    = 0;
         nonanchor_count = 0;
-        // Steady state: the position and the two before it share a pass
+        // Steady state, where the position and the two before it share a pass
         for (int p = 2; p < positions; p++) begin
             if (position_row[p] != position_row[p-2] || position_anchor[p] != position_anchor[p-2])
                 continue;
@@ -805,7 +805,7 @@ module tb_epn_compute;
     // ------------------------------------------------------------------------
     // Test list
     // ------------------------------------------------------------------------
-    localparam int TESTS = 14;
+    localparam int TESTS = 16;
 
     // Each case sets its image and its conditions
     task automatic configure(int number, output string name, output int w, output int h);
@@ -842,6 +842,9 @@ module tb_epn_compute;
                 end
             11: begin name = "random_w6h4"; w = 6; h = 4; random_pops = 1'b1; random_hyp_gaps = 1'b1; end
             12: begin name = "random_w7h3"; w = 7; h = 3; random_pops = 1'b1; random_hyp_gaps = 1'b1; end
+            13: begin name = "random_w128h2"; w = 128; h = 2; random_pops = 1'b1; random_hyp_gaps = 1'b1; end
+            // The row buffer holds four rows, so ten rows wrap it twice
+            14: begin name = "rows_w3h10"; w = 3; h = 10; end
             default: begin name = "steady_w128h3"; w = 128; h = 3; measure = 1'b1; end
         endcase
     endtask
@@ -862,6 +865,16 @@ module tb_epn_compute;
         repeat (10) @(posedge clk);
         rst_n <= 1'b1;
         repeat (5) @(posedge clk);
+
+        // Control outputs must be known once reset has been applied
+        tests_run++;
+        if ($isunknown({hyp_free, gout_valid, gout_hold, idx_valid, mem_ready})) begin
+            $display("FAIL reset: control output unknown");
+            errors++;
+            tests_failed++;
+        end else begin
+            $display("PASS reset: control outputs known");
+        end
 
         for (int number = 0; number < TESTS; number++) begin
             configure(number, name, w, h);
