@@ -17,9 +17,9 @@ BENCH_JOBS    := 4
 # ----------------------------------------------------------------------------
 # Files, include folders, runs and the clk period come from design.json
 # where it names them, and from the defaults below until then.
-design_query = $(shell python3 -c 'import json,sys; d=json.load(open("design.json")); $(1)' 2>/dev/null)
+design_query = $(shell python3 -c 'import json; d=json.load(open("design.json")); $(1)' 2>/dev/null)
 
-BENCH_RTL_DEFAULT := $(sort $(wildcard rtl/common/*.v rtl/part/*.v rtl/top/*.v))
+BENCH_RTL_DEFAULT  := $(sort $(wildcard rtl/common/*.v rtl/part/*.v rtl/top/*.v))
 BENCH_RUNS_DEFAULT := +test=workload|+test=widths|+test=pause|+test=onedeep|+test=extremes|+test=backpressure +seed=1|+test=latstall|+test=host|+test=reset_clk|+test=reset_hclk|+test=reset_both +seed=2|+test=narrow +seed=7
 
 BENCH_RTL    ?= $(or $(call design_query,print(" ".join(d["files"]))),$(BENCH_RTL_DEFAULT))

@@ -35,7 +35,7 @@ module epn_tb;
     // Watchdogs and limits
     localparam int  IDLE_LIMIT_CYCLES   = 20000;
     localparam int  AHB_WAIT_LIMIT      = 2000;
-    localparam real RUN_LIMIT_NS        = 3.0e6;
+    localparam real RUN_LIMIT_NS        = 1.0e6;
     localparam int  ERROR_LIMIT         = 20;
     localparam int  RECOVERY_HCLK       = 16;
     localparam int  SCAN_CHAINS         = 76;
@@ -250,6 +250,11 @@ module epn_tb;
     int            res_gap_pct;
     int            lat_gap_pct;
     int            ahb_gap_pct;
+    int            gap_longest;
+    int            hyp_gap_left;
+    int            lat_gap_left;
+    int            slot_gap_left [0:3];
+    int            res_gap_left  [0:3];
     logic          onedeep;
     logic [3:0]    lane_pause;
     logic          lat_hold;
@@ -355,6 +360,20 @@ module epn_tb;
         cycle <= cycle + 1;
 
     // ========================================================================
+    // Gaps and back-pressure
+    // ========================================================================
+    // A gap starts with the given chance on any cycle and lasts 1 to
+    // gap_longest cycles, so buffers see long stalls as well as short ones.
+    function automatic logic gap_step(inout int left, inout logic [31:0] state, input int percent);
+        state = scramble(state);
+        if (left > 0)
+            left = left - 1;
+        else if ((state % 100) < percent)
+            left = 1 + int'((state >> 8) % gap_longest);
+        return left > 0;
+    endfunction
+
+    // ========================================================================
     // Hyperprior source
     // ========================================================================
     function automatic logic hyperprior_offer(input int beat);
@@ -374,7 +393,7 @@ module epn_tb;
             sent = sent + 1;
         hold = hyp_valid && !hyp_ready;
         rng_hyp = scramble(rng_hyp);
-        gap = (rng_hyp % 100) < hyp_gap_pct;
+        gap = gap_step(hyp_gap_left, rng_hyp, hyp_gap_pct);
         if (!image_active) begin
             hyp_sent  <= 0;
             hyp_valid <= 1'b0;
@@ -408,7 +427,7 @@ module epn_tb;
             end
             hold = rans_slot_valid[k] && !rans_slot_ready[k];
             rng_lane[k] = scramble(rng_lane[k]);
-            gap = (rng_lane[k] % 100) < slot_gap_pct;
+            gap = gap_step(slot_gap_left[k], rng_lane[k], slot_gap_pct);
             if (!image_active) begin
                 slot_sent[k]          <= 0;
                 rans_slot_valid[k]    <= 1'b0;
@@ -480,7 +499,7 @@ module epn_tb;
                 rans_res_ready[k] <= 1'b0;
             end else begin
                 res_seen[k]       <= seen;
-                rans_res_ready[k] <= (rng_res[k] % 100) >= res_gap_pct;
+                rans_res_ready[k] <= !gap_step(res_gap_left[k], rng_res[k], res_gap_pct);
             end
         end
     end
@@ -529,7 +548,7 @@ module epn_tb;
             lat_ready <= 1'b0;
         end else begin
             lat_seen  <= seen;
-            lat_ready <= !lat_hold && (rng_lat % 100) >= lat_gap_pct;
+            lat_ready <= !lat_hold && !gap_step(lat_gap_left, rng_lat, lat_gap_pct);
         end
     end
 
@@ -614,8 +633,8 @@ module epn_tb;
         if (hresetn !== 1'b1) begin
             if (hreset_edges < 1000)
                 hreset_edges <= hreset_edges + 1;
-            if (hreset_edges >= 2 && ahb_hreadyout !== 1'b1)
-                fail("HREADYOUT low while hresetn is low");
+            if (hreset_edges >= 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+                fail("HREADYOUT low or HRESP ERROR while hresetn is low");
             error_first <= 1'b0;
         end else begin
             hreset_edges <= 0;
@@ -664,8 +683,8 @@ module epn_tb;
         endtask
 
         static task automatic req_add(input logic [31:0] addr, input logic write, input logic [31:0] wdata,
-                               input logic [2:0] size = SIZE_WORD, input logic [1:0] trans = TRANS_NONSEQ,
-                               input int gap = 0, input logic [2:0] burst = BURST_SINGLE);
+                                      input logic [2:0] size = SIZE_WORD, input logic [1:0] trans = TRANS_NONSEQ,
+                                      input int gap = 0, input logic [2:0] burst = BURST_SINGLE);
             req_addr[req_count]  = addr;
             req_write[req_count] = write;
             req_wdata[req_count] = wdata;
@@ -787,7 +806,7 @@ module epn_tb;
         endtask
 
         static task automatic ahb_write(input logic [31:0] addr, input logic [31:0] data, input logic expect_error,
-                                 input string what, input logic [2:0] size = SIZE_WORD);
+                                        input string what, input logic [2:0] size = SIZE_WORD);
             req_clear();
             req_add(addr, 1'b1, data, size);
             ahb_run(1);
@@ -805,7 +824,7 @@ module epn_tb;
         endtask
 
         static task automatic ahb_read(input logic [31:0] addr, output logic [31:0] data, input logic expect_error,
-                                input string what, input logic [2:0] size = SIZE_WORD);
+                                       input string what, input logic [2:0] size = SIZE_WORD);
             req_clear();
             req_add(addr, 1'b0, 32'h0, size);
             ahb_run(1);
@@ -818,7 +837,7 @@ module epn_tb;
         endtask
 
         static task automatic ahb_expect(input logic [31:0] addr, input logic [31:0] expected, input logic [31:0] mask,
-                                  input string what);
+                                         input string what);
             logic [31:0] data;
             ahb_read(addr, data, 1'b0, what);
             if (rsp_error[0] === 1'b0 && (data & mask) !== (expected & mask))
@@ -882,7 +901,9 @@ module epn_tb;
         // access may end ERROR until the first OKAY, for at most RECOVERY_HCLK.
         static task automatic check_traffic(input int count, input int assert_edge, input int release_edge, input string what);
             logic recovered;
+            int   refused;
             recovered = 1'b0;
+            refused   = 0;
             for (int i = 0; i < count; i++) begin
                 int   e;
                 int   a;
@@ -925,10 +946,14 @@ module epn_tb;
                     if (assert_edge >= 0 && e > assert_edge + 1)
                         recovered = 1'b1;
                     apply_okay(i, label);
-                end else if (req_write[i] && req_addr[i] == ADDR_SCRATCH) begin
-                    scratch_history.push_back(req_wdata[i]);
+                end else begin
+                    refused = refused + 1;
+                    if (req_write[i] && req_addr[i] == ADDR_SCRATCH)
+                        scratch_history.push_back(req_wdata[i]);
                 end
             end
+            if (count > 1)
+                $display("INFO %s: %0d transfers, %0d ended ERROR", what, count, refused);
             if (assert_edge >= 0 && epoch_reset_edge != assert_edge) begin
                 epoch_reset_edge = assert_edge;
                 reset_register_model();
@@ -969,11 +994,28 @@ module epn_tb;
             rst_n_release_edge = hcycle;
         endtask
 
-        static task automatic pulse_hresetn();
+        // With a stray write, a write of 0xFED to HEIGHT stands on the bus
+        // while hresetn is low. The slave must ignore it.
+        static task automatic pulse_hresetn(input logic stray_write);
+            real start;
             apart_from_hclk();
+            start   = $realtime;
             hresetn = 1'b0;
             hresetn_assert_edge = hcycle;
-            #(hresetn_length());
+            if (stray_write) begin
+                @(posedge hclk);
+                #0.1;
+                ahb_hsel   <= 1'b1;
+                ahb_haddr  <= ADDR_HEIGHT;
+                ahb_htrans <= TRANS_NONSEQ;
+                ahb_hwrite <= 1'b1;
+                ahb_hsize  <= SIZE_WORD;
+                ahb_hwdata <= 32'h0000_0FED;
+                #(hresetn_length() - ($realtime - start) - HCLK_PERIOD_NS);
+                ahb_drive_idle();
+            end
+            if ($realtime - start < hresetn_length())
+                #(hresetn_length() - ($realtime - start));
             apart_from_hclk();
             hresetn = 1'b1;
             hresetn_release_edge = hcycle;
@@ -1046,13 +1088,6 @@ module epn_tb;
             end
             add_pass(case_height - 1, 1'b0);
         endtask
-
-        static function automatic int find_position(input int row, input int col);
-            for (int p = 0; p < case_positions; p++)
-                if (order_row[p] == row && order_col[p] == col)
-                    return p;
-            return -1;
-        endfunction
 
         static task automatic read_case(input string name);
             string folder;
@@ -1127,15 +1162,6 @@ module epn_tb;
                      name, case_width, case_height, case_positions, pass_count, case_load_pairs, case_flags);
         endtask
 
-        // Uses the first position alone as a 1 x 1 image. Position (0, 0) is an
-        // anchor without context, so its expected files do not depend on the
-        // rest of the case.
-        static task automatic first_position_only();
-            case_width  = 1;
-            case_height = 1;
-            build_order();
-        endtask
-
         // ========================================================================
         // Host load
         // ========================================================================
@@ -1189,6 +1215,7 @@ module epn_tb;
             res_gap_pct  = 0;
             lat_gap_pct  = 0;
             ahb_gap_pct  = 0;
+            gap_longest  = 24;
             onedeep      = 1'b0;
             lane_pause   = 4'b0000;
             lat_hold     = 1'b0;
@@ -1196,10 +1223,10 @@ module epn_tb;
         endtask
 
         static task automatic random_flow();
-            hyp_gap_pct  = 30;
-            slot_gap_pct = 30;
-            res_gap_pct  = 40;
-            lat_gap_pct  = 50;
+            hyp_gap_pct  = 8;
+            slot_gap_pct = 8;
+            res_gap_pct  = 8;
+            lat_gap_pct  = 8;
             ahb_gap_pct  = 30;
         endtask
 
@@ -1281,6 +1308,26 @@ module epn_tb;
                 read_case(names[i]);
                 load_memories();
                 run_image();
+
+                // Again with one lane late at the end of every anchor row
+                start_image();
+                fork
+                    finish_image();
+                    boundary_pauses(i % 4);
+                join
+            end
+        endtask
+
+        // Holds a lane in the last position of each anchor row that a
+        // non-anchor row follows, so that the next context waits for it
+        static task automatic boundary_pauses(input int lane);
+            for (int p = 0; p + 1 < pass_count; p++) begin
+                if (pass_anchor[p] && !pass_anchor[p + 1]) begin
+                    wait (slot_sent[lane] >= 16 * (pass_first[p] + pass_length[p] - 1) + 8);
+                    lane_pause[lane] = 1'b1;
+                    repeat (200) @(posedge clk);
+                    lane_pause[lane] = 1'b0;
+                end
             end
         endtask
 
@@ -1291,11 +1338,11 @@ module epn_tb;
             load_memories();
             free_flow();
 
-            // Middle of the first non-anchor pass, in the middle of a position
-            target = 0;
-            for (int p = 0; p < pass_count && target == 0; p++)
-                if (!pass_anchor[p])
-                    target = 16 * (pass_first[p] + pass_length[p] / 2) + 7;
+            // Pause in the middle of the second anchor row, whose latents the
+            // context of the next non-anchor row reads
+            target = 16 * (pass_first[1] + pass_length[1] / 2) + 7;
+            if (pass_count < 3 || !pass_anchor[1] || pass_anchor[2])
+                fail("case pause has no anchor row followed by a non-anchor row");
 
             start_image();
             fork
@@ -1303,7 +1350,7 @@ module epn_tb;
                 begin : pauses
                     wait (slot_sent[2] >= target);
                     lane_pause[2] = 1'b1;
-                    repeat (300) @(posedge clk);
+                    repeat (400) @(posedge clk);
                     lane_pause[2] = 1'b0;
                     while (image_active && !image_finished) begin
                         int lane;
@@ -1326,7 +1373,8 @@ module epn_tb;
             run_image();
 
             // The only image that ends on an anchor
-            first_position_only();
+            read_case("single");
+            load_memories();
             run_image();
         endtask
 
@@ -1494,6 +1542,16 @@ module epn_tb;
                 ahb_read(BROADCAST_BASE, data, 1'b1, "broadcast read");
                 ahb_read(BROADCAST_BASE + CDF_OFFSET, data, 1'b1, "broadcast read");
             end
+            // SCRATCH with one more address bit set, outside every window
+            for (int bit_index = 5; bit_index < 32; bit_index++) begin
+                if (bit_index < 16 || bit_index > 18) begin
+                    ahb_write(ADDR_SCRATCH | (32'h1 << bit_index), 32'hDEAD_3000 + bit_index, 1'b1,
+                              $sformatf("write with address bit %0d", bit_index));
+                    ahb_read(ADDR_SCRATCH | (32'h1 << bit_index), data, 1'b1,
+                             $sformatf("read with address bit %0d", bit_index));
+                end
+            end
+            ahb_expect(ADDR_SCRATCH, 32'h0BAD_0000, 32'hFFFF_FFFF, "SCRATCH after unmapped writes");
             ahb_expect(ADDR_COMMANDS, commands_model, 32'hFFFF_FFFF, "COMMANDS after unmapped accesses");
 
             // IDLE and BUSY take no wait state and end OKAY
@@ -1529,8 +1587,6 @@ module epn_tb;
         endtask
 
         static task automatic host_staging();
-            logic [31:0] data;
-
             // Weight word: parts wait in the staging register until part 3
             for (int part = 0; part < 4; part++)
                 ahb_write(weight_address(1, 470, part), 32'hA000_0000 + part, 1'b0, "weight word 470");
@@ -1635,31 +1691,32 @@ module epn_tb;
 
             // Weights, requantization, offsets and CDF rows of the load
             for (int g = 0; g < 4; g++) begin
-                expect_memory(weight_address(g, 0, 0), "weight word 0");
-                expect_memory(weight_address(g, 143, 3), "weight word 143");
-                expect_memory(weight_address(g, 271, 1), "weight word 271");
-                expect_memory(weight_address(g, 399, 2), "weight word 399");
-                expect_memory(weight_address(g, 431, 0), "requantization word 431");
-                expect_memory(weight_address(g, 465, g), "offset word 465");
+                for (int part = 0; part < 4; part++) begin
+                    expect_memory(weight_address(g, 0, part), "weight word 0");
+                    expect_memory(weight_address(g, 143 + 64 * g, part), "weight word");
+                    expect_memory(weight_address(g, 431, part), "requantization word 431");
+                    expect_memory(weight_address(g, 464 + g, part), "offset word");
+                end
+                for (int part = 0; part < 32; part++)
+                    expect_memory(cdf_address(g, 20 + 13 * g, part), "CDF row");
                 expect_memory(cdf_address(g, 0, 0), "CDF row 0");
                 expect_memory(cdf_address(g, 63, 31), "CDF row 63");
-                expect_memory(cdf_address(g, 20 + g, 9 + g), "CDF row");
             end
 
             // Latent row buffer holds the decoded latents
             positions = '{0, case_positions / 2, case_positions - 1};
             foreach (positions[i]) begin
                 int           p;
-                int           g;
                 int           word;
                 logic [127:0] latents;
-                p       = positions[i];
-                g       = (p + i) % 4;
-                word    = 128 * (order_row[p] % 4) + order_col[p];
-                latents = case_lat[2 * p + g / 2][128 * (g % 2) +: 128];
-                for (int part = 0; part < 4; part++)
-                    ahb_expect(latent_address(g, word, part), latents[32 * part +: 32], 32'hFFFF_FFFF,
-                               $sformatf("latent word of position %0d in partition %0d", p, g));
+                p    = positions[i];
+                word = 128 * (order_row[p] % 4) + order_col[p];
+                for (int g = 0; g < 4; g++) begin
+                    latents = case_lat[2 * p + g / 2][128 * (g % 2) +: 128];
+                    for (int part = 0; part < 4; part++)
+                        ahb_expect(latent_address(g, word, part), latents[32 * part +: 32], 32'hFFFF_FFFF,
+                                   $sformatf("latent word of position %0d in partition %0d", p, g));
+                end
             end
         endtask
 
@@ -1670,7 +1727,7 @@ module epn_tb;
             read_case("small");
             load_memories();
             host_staging();
-            slot_gap_pct = 40;
+            slot_gap_pct = 10;
             host_busy();
             host_readback();
 
@@ -1718,6 +1775,8 @@ module epn_tb;
             ahb_run(req_count);
             if (rsp_addr_edge[0] != rst_n_release_edge)
                 fail("bench: first access not taken at the first hclk edge after rst_n");
+            if (rsp_error[0] !== 1'b1)
+                fail("access in the first hclk cycle after rst_n ended OKAY, before the crossing left reset");
             check_traffic(req_count, rst_n_assert_edge, rst_n_release_edge, "traffic after rst_n");
             $display("INFO first access after rst_n ended %s after %0d wait states",
                      response_name(rsp_error[0]), rsp_waits[0]);
@@ -1749,7 +1808,7 @@ module epn_tb;
             read_case("small");
             load_memories();
             free_flow();
-            slot_gap_pct = 20;
+            slot_gap_pct = 5;
 
             // hresetn in the middle of an image and of register traffic
             start_image();
@@ -1760,7 +1819,7 @@ module epn_tb;
                 ahb_run(req_count);
                 begin
                     repeat (50) @(posedge hclk);
-                    pulse_hresetn();
+                    pulse_hresetn(1'b0);
                 end
             join
             check_cut_traffic("traffic before hresetn", maybe_write);
@@ -1813,6 +1872,8 @@ module epn_tb;
             req_clear();
             add_register_traffic(12);
             ahb_run(req_count);
+            if (rsp_addr_edge[0] == rst_n_release_edge && rsp_error[0] !== 1'b1)
+                fail($sformatf("%s: access in the first hclk cycle after rst_n ended OKAY", what));
             check_traffic(req_count, rst_n_assert_edge, rst_n_release_edge, {what, ", after"});
             repeat (30) @(posedge hclk);
             ahb_expect(ADDR_COMMANDS, commands_model, 32'hFFFF_FFFF, {what, ", later"});
@@ -1825,11 +1886,14 @@ module epn_tb;
             logic [31:0] previous;
             logic [31:0] value;
             logic [31:0] width;
+            logic [31:0] height;
             logic        maybe;
-            what   = $sformatf("hresetn %0d cycles into a write", delay);
+            what     = $sformatf("hresetn %0d cycles into a write", delay);
             previous = next_scratch_value();
-            value  = next_scratch_value();
-            width  = 32'(1 + delay % 128);
+            value    = next_scratch_value();
+            width    = 32'(1 + delay % 128);
+            height   = 32'(100 + delay);
+            ahb_write(ADDR_HEIGHT, height, 1'b0, what);
             ahb_write(ADDR_SCRATCH, previous, 1'b0, what);
             req_clear();
             req_add(ADDR_SCRATCH, 1'b1, value);
@@ -1837,7 +1901,7 @@ module epn_tb;
                 ahb_run(1);
                 begin
                     repeat (delay) @(posedge clk);
-                    pulse_hresetn();
+                    pulse_hresetn(1'b1);
                 end
             join
             maybe = 1'b0;
@@ -1857,6 +1921,7 @@ module epn_tb;
             req_add(ADDR_SCRATCH, 1'b0, 32'h0);
             req_add(ADDR_COMMANDS, 1'b0, 32'h0);
             req_add(ADDR_WIDTH, 1'b0, 32'h0);
+            req_add(ADDR_HEIGHT, 1'b0, 32'h0);
             ahb_run(req_count);
             if (ahb_aborted || rsp_error[0] !== 1'b0) begin
                 fail($sformatf("%s: write in the first hclk cycle after the release ended ERROR", what));
@@ -1876,6 +1941,9 @@ module epn_tb;
                 fail($sformatf("%s: COMMANDS reads %0d, expected %0d", what, rsp_rdata[2], commands_model));
             if ((rsp_rdata[3] & 32'hFF) !== (width & 32'hFF))
                 fail($sformatf("%s: WIDTH reads %0d, expected %0d", what, rsp_rdata[3], width));
+            if ((rsp_rdata[4] & 32'hFFF) !== height)
+                fail($sformatf("%s: HEIGHT reads %0d after a write presented during hresetn, expected %0d",
+                               what, rsp_rdata[4] & 32'hFFF, height));
             repeat (30) @(posedge hclk);
             ahb_expect(ADDR_COMMANDS, commands_model, 32'hFFFF_FFFF, {what, ", later"});
         endtask
@@ -1921,6 +1989,20 @@ module epn_tb;
             for (int delay = 0; delay <= span; delay++)
                 sweep_hresetn(delay);
             expect_idle_after_reset("after the sweep");
+            run_image();
+
+            // Both resets with the synchronizers bypassed. test_mode falls
+            // only once the synchronizers hold ones again, so that its edge
+            // is no reset of its own.
+            test_mode = 1'b1;
+            pulse_both(1'b0);
+            reset_register_model();
+            repeat (4) @(posedge hclk);
+            ahb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in test mode");
+            ahb_write(ADDR_SCRATCH, 32'h7E57_0001, 1'b0, "SCRATCH in test mode");
+            ahb_expect(ADDR_SCRATCH, 32'h7E57_0001, 32'hFFFF_FFFF, "SCRATCH in test mode");
+            test_mode = 1'b0;
+            expect_idle_after_reset("after resets in test mode");
             run_image();
         endtask
 
@@ -2020,10 +2102,14 @@ module epn_tb;
         pass_count           = 0;
         scratch_history.delete();
         memory_model.delete();
+        hyp_gap_left         = 0;
+        lat_gap_left         = 0;
         for (int k = 0; k < 4; k++) begin
-            slot_sent[k] = 0;
-            res_seen[k]  = 0;
-            res_last[k]  = '0;
+            slot_sent[k]     = 0;
+            res_seen[k]      = 0;
+            res_last[k]      = '0;
+            slot_gap_left[k] = 0;
+            res_gap_left[k]  = 0;
         end
         Bench::free_flow();
     endtask
