@@ -51,9 +51,11 @@ endef
 sim-bench: $(SIM_DIR)/files.f
 	$(call sim_runs,$(BENCH_RUNS),$(SIM_SEED),--seed $(SIM_SEED),)
 
-# Reset runs with the design starting from random register values
+# Reset runs with the design starting from random register values. The
+# design's own assertions describe states reached from reset, so they are
+# dropped here; the bench's checks still judge every output.
 sim-random: $(SIM_DIR)/files.f
-	$(call sim_runs,$(SIM_RESET_RUNS),$(SIM_STARTS),--seed $(SIM_SEED) --two-state=random:$$start --two-state-module epn_top,.random$$start)
+	$(call sim_runs,$(SIM_RESET_RUNS),$(SIM_STARTS),--seed $(SIM_SEED) --two-state=random:$$start --two-state-module epn_top --two-state-no-assert,.random$$start)
 
 # No control output unknown after reset, in four states
 sim-xcheck: $(SIM_DIR)/files.f
