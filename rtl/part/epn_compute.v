@@ -2,7 +2,7 @@
 // epn_compute.v : partition compute side
 // ============================================================================
 module epn_compute #(
-    parameter LANES = 16
+    parameter LANES = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -46,12 +46,19 @@ module epn_compute #(
     output reg  [127:0] mem_rdata
 );
 
-    // The weight layout holds one 128-bit word a cycle, so the sequencer
-    // and memories are written for LANES = 16 only.
     localparam COLS = LANES / 8;
 
     localparam [1:0] JOB_HIDDEN  = 2'd1;
     localparam [1:0] JOB_HEAD    = 2'd2;
+
+    // Only 8 and 16 lanes fit the weight word layout. Any other value
+    // names a module that does not exist, so elaboration stops with the
+    // rule in its message.
+    generate
+        if (LANES != 8 && LANES != 16) begin : unsupported_lanes
+            epn_compute_supports_lanes_8_and_16_only u_stop ();
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Pin registers
@@ -157,36 +164,40 @@ module epn_compute #(
     // ------------------------------------------------------------------------
     // Issue pipeline
     // ------------------------------------------------------------------------
-    wire        pass_load;
-    wire        next_bank;
-    wire        pass_active;
-    wire        last_pass;
-    wire        late_in_pass;
-    wire [1:0]  pass_type;
-    wire [1:0]  pass_number;
-    wire        tap_load;
-    wire        tap_read;
-    wire [8:0]  tap_addr;
-    wire        stream_valid;
-    wire [8:0]  stream_addr;
-    wire        operand_parity;
-    wire [31:0] operand_select;
-    wire [2:0]  tap_pair;
-    wire [15:0] hyp_pair_data;
-    wire [15:0] context_pair_data;
-    wire [15:0] hidden_pair_data;
-    wire [15:0] tap_pair_data;
-    wire        hyp_release;
-    wire        mac_valid;
-    wire        mac_first;
-    wire        mac_last;
-    wire [15:0] mac_act;
-    wire [1:0]  mac_type;
-    wire [1:0]  mac_pass;
-    wire        mac_bank;
-    wire        mac_parity;
+    wire               pass_load;
+    wire               next_bank;
+    wire               pass_active;
+    wire               last_pass;
+    wire               late_in_pass;
+    wire [1:0]         pass_type;
+    wire [1:0]         pass_number;
+    wire               tap_load;
+    wire               tap_read;
+    wire [8:0]         tap_addr;
+    wire               stream_valid;
+    wire [8:0]         stream_addr;
+    wire [127:0]       weight_word;
+    wire               operand_parity;
+    wire [31:0]        operand_select;
+    wire [2:0]         tap_pair;
+    wire [15:0]        hyp_pair_data;
+    wire [15:0]        context_pair_data;
+    wire [15:0]        hidden_pair_data;
+    wire [15:0]        tap_pair_data;
+    wire               hyp_release;
+    wire               mac_valid;
+    wire               mac_first;
+    wire               mac_last;
+    wire [8*COLS-1:0]  mac_act;
+    wire [8*LANES-1:0] mac_weight;
+    wire [1:0]         mac_type;
+    wire [1:0]         mac_pass;
+    wire               mac_bank;
+    wire               mac_parity;
 
-    epn_issue u_issue (
+    epn_issue #(
+        .LANES (LANES)
+    ) u_issue (
         .clk               (clk),
         .rst_n             (rst_n),
         .job_start         (job_start),
@@ -208,6 +219,7 @@ module epn_compute #(
         .tap_addr          (tap_addr),
         .stream_valid      (stream_valid),
         .stream_addr       (stream_addr),
+        .stream_data       (weight_word),
         .operand_parity    (operand_parity),
         .operand_select    (operand_select),
         .tap_pair          (tap_pair),
@@ -220,6 +232,7 @@ module epn_compute #(
         .mac_first         (mac_first),
         .mac_last          (mac_last),
         .mac_act           (mac_act),
+        .mac_weight        (mac_weight),
         .mac_type          (mac_type),
         .mac_pass          (mac_pass),
         .mac_bank          (mac_bank),
@@ -239,7 +252,6 @@ module epn_compute #(
     wire         offset_grant;
     wire         offset_return;
     wire [127:0] offset_data;
-    wire [127:0] weight_word;
     wire         weight_host_return;
     wire [127:0] weight_host_data;
 
@@ -404,8 +416,8 @@ module epn_compute #(
         .mac_valid (mac_valid),
         .mac_first (mac_first),
         .mac_last  (mac_last),
-        .act       (mac_act[8*COLS-1:0]),
-        .wgt       (weight_word[8*LANES-1:0]),
+        .act       (mac_act),
+        .wgt       (mac_weight),
         .bias      (bias),
         .acc_valid (acc_valid),
         .acc       (acc)
@@ -460,10 +472,10 @@ module epn_compute #(
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    offsets_before_push: assert property (@(posedge clk) disable iff (!rst_n)
+    offsets_before_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         idx_valid |-> offsets_loaded);
 
-    host_only_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    host_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         mem_valid |-> !image_active);
 
 endmodule

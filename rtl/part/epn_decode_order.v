@@ -119,7 +119,7 @@ module epn_decode_order (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    step_when_settled: assert property (@(posedge clk) disable iff (!rst_n)
+    step_when_settled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         step |-> settled);
 
 endmodule

@@ -124,16 +124,18 @@ module epn_gather_buffer (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    gin_expected: assert property (@(posedge clk) disable iff (!rst_n)
+    // Off until rst_n is 1, not only while it is 0, because the reset
+    // register is unknown before the first edge.
+    gin_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         gin_valid |-> pending);
 
-    context_not_overwritten: assert property (@(posedge clk) disable iff (!rst_n)
+    context_not_overwritten: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         context_load |-> !context_present);
 
-    hidden_not_overwritten: assert property (@(posedge clk) disable iff (!rst_n)
+    hidden_not_overwritten: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         gin_valid && pending_hidden |-> !hidden_present[pending_parity]);
 
-    gin_two_cycles_after_gout: assert property (@(posedge clk) disable iff (!rst_n)
+    gin_two_cycles_after_gout: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         gin_valid == $past(expect_valid, 2));
 
 endmodule

@@ -91,10 +91,10 @@ module epn_hyp_buffer (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    slots_not_exceeded: assert property (@(posedge clk) disable iff (!rst_n)
+    slots_not_exceeded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         position_open |-> occupied != 2'd2);
 
-    consume_when_present: assert property (@(posedge clk) disable iff (!rst_n)
+    consume_when_present: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         consume |-> present);
 
 endmodule

@@ -155,13 +155,13 @@ module epn_latent_buffer (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    latent_buffer_free: assert property (@(posedge clk) disable iff (!rst_n)
+    latent_buffer_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         lw_valid |-> (!write_pending || write_now));
 
-    flag_set_clear_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    flag_set_clear_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (flag_set && flag_clear) |-> write_index != flag_clear_index);
 
-    host_not_with_taps: assert property (@(posedge clk) disable iff (!rst_n)
+    host_not_with_taps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         host_valid |-> !tap_read);
 
 endmodule

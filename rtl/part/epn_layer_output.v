@@ -239,16 +239,16 @@ module epn_layer_output (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    acc_for_waiting_pass: assert property (@(posedge clk) disable iff (!rst_n)
+    acc_for_waiting_pass: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         acc_valid |-> waiting);
 
-    feed_done_before_next: assert property (@(posedge clk) disable iff (!rst_n)
+    feed_done_before_next: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         acc_valid |-> !feeding);
 
-    pass_not_overtaken: assert property (@(posedge clk) disable iff (!rst_n)
+    pass_not_overtaken: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (mac_valid && mac_last) |-> !waiting);
 
-    mode_matches_tag: assert property (@(posedge clk) disable iff (!rst_n)
+    mode_matches_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         out_valid |-> ((out_type == JOB_HEAD) == (out_mode != MODE_RELU)));
 
 endmodule

@@ -136,13 +136,13 @@ module epn_param_fetch (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    params_before_pass: assert property (@(posedge clk) disable iff (!rst_n)
+    params_before_pass: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         pass_load |-> fetched);
 
-    bank_released_once: assert property (@(posedge clk) disable iff (!rst_n)
+    bank_released_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         feed_done |-> bank_busy[feed_bank]);
 
-    fetch_bank_free: assert property (@(posedge clk) disable iff (!rst_n)
+    fetch_bank_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         last_return |-> !bank_busy[fetch_bank]);
 
 endmodule

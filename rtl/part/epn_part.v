@@ -2,7 +2,7 @@
 // epn_part.v : partition master, compute and lookup sides
 // ============================================================================
 module epn_part #(
-    parameter LANES       = 16,
+    parameter LANES       = 8,
     parameter SCAN_CHAINS = 16
 ) (
     input  wire                   clk,

@@ -304,22 +304,24 @@ module epn_sequencer (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    start_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    // Off until rst_n is 1, not only while it is 0, because the reset
+    // register is unknown before the first edge.
+    start_only_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         job_start |-> ready);
 
-    ready_until_start: assert property (@(posedge clk) disable iff (!rst_n)
+    ready_until_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (ready && !job_start) |=> ready);
 
-    reservations_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+    reservations_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         reserved <= 6'd32);
 
-    pop_only_when_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+    pop_only_when_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         idx_pop |-> reserved != 6'd0);
 
-    start_only_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    start_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         start |-> !active);
 
-    first_position_is_anchor: assert property (@(posedge clk) disable iff (!rst_n)
+    first_position_is_anchor: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (advance && !current_valid && order_valid) |-> order_anchor);
 
 endmodule

@@ -32,9 +32,10 @@ module epn_weight_memory (
     // ------------------------------------------------------------------------
     // Port arbitration, per macro (word bit 0)
     // ------------------------------------------------------------------------
-    // The weight stream alternates macros every cycle, so each macro is free
-    // every other cycle for parameter and offset reads. Host access only
-    // happens while the engine is idle and is left out of the grants.
+    // The weight stream reads consecutive words, so it alternates macros
+    // and leaves each macro free at least every other cycle for parameter
+    // and offset reads. Host access only happens while the engine is idle
+    // and is left out of the grants.
     wire [1:0] host_hit;
     wire [1:0] stream_hit;
     wire [1:0] param_hit;
@@ -106,7 +107,7 @@ module epn_weight_memory (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    host_only_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    host_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         host_valid |-> !stream_valid && !param_valid && !offset_valid);
 
 endmodule

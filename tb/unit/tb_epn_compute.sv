@@ -3,7 +3,9 @@
 // ============================================================================
 `timescale 1ns/1ps
 
-module tb_epn_compute;
+module tb_epn_compute #(
+    parameter int LANES = 8
+);
 
     localparam int MAX_POSITIONS = 512;
     localparam int MAX_ROWS      = 16;
@@ -57,7 +59,9 @@ module tb_epn_compute;
     logic [127:0] mem_rdata  [4];
 
     for (genvar g = 0; g < 4; g++) begin : part
-        epn_compute u_dut (
+        epn_compute #(
+            .LANES (LANES)
+        ) u_dut (
             .clk        (clk),
             .rst_n      (rst_n),
             .scan_en    (1'b0),
@@ -667,6 +671,10 @@ module tb_epn_compute;
     // ------------------------------------------------------------------------
     // One image
     // ------------------------------------------------------------------------
+    // Hidden makes 2 passes of 128 inputs, head 4 of 64 and context 2 of 144
+    localparam int ANCHOR_CYCLES    = (2 * 128 + 4 * 64) * 8 / LANES;
+    localparam int NONANCHOR_CYCLES = ANCHOR_CYCLES + 2 * 144 * 8 / LANES;
+
     int anchor_worst;
     int nonanchor_worst;
 
@@ -702,8 +710,10 @@ module tb_epn_compute;
                  nonanchor_count, nonanchor_best, nonanchor_worst);
         $display("FIGURE anchor_cycles %0d", anchor_worst);
         $display("FIGURE nonanchor_cycles %0d", nonanchor_worst);
-        if (anchor_count == 0 || nonanchor_count == 0 || anchor_worst > 256 || nonanchor_worst > 400) begin
-            $display("ERROR %s: steady-state cycles above 256 / 400", test_name);
+        if (anchor_count == 0 || nonanchor_count == 0 ||
+            anchor_worst > ANCHOR_CYCLES || nonanchor_worst > NONANCHOR_CYCLES) begin
+            $display("ERROR %s: steady-state cycles above %0d / %0d", test_name,
+                     ANCHOR_CYCLES, NONANCHOR_CYCLES);
             errors++;
         end
     endtask
@@ -860,7 +870,7 @@ module tb_epn_compute;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         void'($urandom(seed));
-        $display("tb_epn_compute: seed %0d, test %s", seed, requested);
+        $display("tb_epn_compute: LANES %0d, seed %0d, test %s", LANES, seed, requested);
 
         repeat (10) @(posedge clk);
         rst_n <= 1'b1;
