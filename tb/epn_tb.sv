@@ -38,7 +38,7 @@ module epn_tb;
     localparam real RUN_LIMIT_NS        = 1.0e6;
     localparam int  ERROR_LIMIT         = 20;
     localparam int  RECOVERY_HCLK       = 16;
-    localparam int  SCAN_CHAINS         = 76;
+    localparam int  SCAN_CHAINS         = 172;
 
     // Register map
     localparam logic [31:0] ADDR_ID        = 32'h0000_0000;

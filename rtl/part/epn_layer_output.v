@@ -153,13 +153,20 @@ module epn_layer_output (
     // ------------------------------------------------------------------------
     wire relu_out = out_valid && out_mode == MODE_RELU;
 
+    // Bytes are written through constant selects. A write through a variable
+    // part-select becomes a select with a negative base once flattened, and
+    // some simulators read that base as zero.
+    integer byte_index;
+
     always @(posedge clk) begin
         if (!rst_n)
             gout_valid <= 1'b0;
         else
             gout_valid <= relu_out && out_number[3:0] == 4'd15;
-        if (relu_out)
-            gout_data[8*out_number[3:0] +: 8] <= out_value[7:0];
+        for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1) begin
+            if (relu_out && out_number[3:0] == byte_index)
+                gout_data[8*byte_index +: 8] <= out_value[7:0];
+        end
         if (relu_out) begin
             gout_hidden <= out_type == JOB_HIDDEN;
             gout_parity <= out_parity;

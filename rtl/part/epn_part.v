@@ -3,7 +3,7 @@
 // ============================================================================
 module epn_part #(
     parameter LANES       = 8,
-    parameter SCAN_CHAINS = 16
+    parameter SCAN_CHAINS = 39
 ) (
     input  wire                   clk,
     input  wire                   rst_n,

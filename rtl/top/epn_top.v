@@ -2,8 +2,8 @@
 // epn_top.v : Coppermine-EPN top level, spine and four partitions
 // ============================================================================
 module epn_top #(
-    localparam PART_SCAN_CHAINS  = 16,
-    localparam SPINE_SCAN_CHAINS = 12,
+    localparam PART_SCAN_CHAINS  = 39,
+    localparam SPINE_SCAN_CHAINS = 16,
     localparam SCAN_CHAINS       = SPINE_SCAN_CHAINS + 4*PART_SCAN_CHAINS
 ) (
     input  wire                   clk,
