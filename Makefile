@@ -227,9 +227,10 @@ cases-check:
 	rm -rf build/cases && python3 model/gen_cases.py --quiet --out build/cases
 	diff -r --exclude=README.rst build/cases tests/cases
 
-# Lock, design description, every bench run and the mutants, at each level.
+# Lock, design description and every bench run at each level. Mutants are
+# drawn at the top, over the RTL of both levels.
 function-part:
-	signoff run signoff/epn_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/epn_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/function_part
 
 function-top:
