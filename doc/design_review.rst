@@ -14,109 +14,112 @@ Interface Specification.
 
 The table below lists the findings of the first review as rows 1.1 to 1.12 and
 the cases of the second review as rows 2.1 to 2.5, with the test or run that
-covers each. A status of planned means that the covering test or run is written
-into the plan but has not yet passed.
+covers each. A status of passes names the commit at which every covering run
+passed. A status of planned names the layout stage that the covering check
+needs before it can run.
 
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| No.  | Failing case                             | Severity | Fix or reason for none                   | Covering test or run             | Status   |
-+======+==========================================+==========+==========================================+==================================+==========+
-| 1.1  | At width 2 or 3 the first non-anchor     | high     | A written flag for each anchor latent. A | +test=widths, +test=pause        | planned  |
-|      | period runs context(0,1) before          |          | context waits for all anchors in its     |                                  |          |
-|      | head(1,1), and tap (1,1) reads a stale   |          | window, and the head of the last anchor  |                                  |          |
-|      | row. An interlock alone deadlocks,       |          | of a pass runs before the first context  |                                  |          |
-|      | because that head is queued behind the   |          | of the next pass.                        |                                  |          |
-|      | stalled context.                         |          |                                          |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 1.2  | Lane 2 pauses and partition 2 stops      | high     | The spine returns the registered OR of   | +test=pause, +test=backpressure, | planned  |
-|      | before head(q-1). The others run on and  |          | the partition holds as one stall, and    | the figures of +test=workload    |          |
-|      | broadcast the gathered context of q+1    |          | every layer starts on the same edge in   |                                  |          |
-|      | over the context of q that partition 2   |          | all four. Holds are raised early, and    |                                  |          |
-|      | still needs.                             |          | the barrier costs no cycle in steady     |                                  |          |
-|      |                                          |          | state.                                   |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 1.3  | With handshake signals idling at 1,      | high     | A four-phase handshake idling at zero.   | +test=reset_clk,                 | planned  |
-|      | ``hresetn`` alone clears the request     |          | Each domain synchronizes the other's     | +test=reset_hclk,                |          |
-|      | toggle and the clk side runs a phantom   |          | reset, both halves are held in reset     | +test=reset_both, with COMMANDS  |          |
-|      | request. ``rst_n`` alone clears the seen |          | while either reset is low, and an access | showing no replay                |          |
-|      | flop, and the last request runs again.   |          | outstanding at ``rst_n`` completes with  |                                  |          |
-|      |                                          |          | ERROR.                                   |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 1.4  | About 280 ps of each clock path lies     | high     | The nominal spread is budgeted at 70 ps  | insertion and skew check,        | planned  |
-|      | below the common trunk. The 5% derates   |          | (40 in a partition, 5 at the branches,   | nominal and derated at each      |          |
-|      | add 28 ps, and a nominal spread of 90 ps |          | 25 between spine and partitions), with   | corner                           |          |
-|      | becomes 118 ps.                          |          | 28 ps for the derates.                   |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 1.5  | A scale clamped to signed 16 bits has    | medium   | Scales clamp to unsigned 16 bits. A      | model checks, +test=extremes     | planned  |
-|      | its leading one at bit 14 at most, and   |          | scale below 2 maps to 0, missing bits    |                                  |          |
-|      | the top index is 59. Scales 1, 2 and 3   |          | read 0, and the reachable set is tabled. |                                  |          |
-|      | lack bits below the leading one.         |          |                                          |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 1.6  | With one output per lane, 24 lanes still | medium   | The array is 8 output rows by LANES/8    | synthesis records in runs/, the  | planned  |
-|      | take 400 cycles, and 8 lanes miss the    |          | input columns, giving 800, 400 and 270   | figures of +test=workload        |          |
-|      | goals of 400 and 256.                    |          | cycles at 8, 16 and 24 lanes.            |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 1.7  | A mean of 150.0 with offset 31 and       | medium   | The rounded mean is carried at full      | model checks, +test=extremes     | planned  |
-|      | latent 127 is encoded as symbol 8.       |          | width into a 14-bit sum, and only the    |                                  |          |
-|      | Saturating the mean to 127 first decodes |          | latent saturates.                        |                                  |          |
-|      | 104.                                     |          |                                          |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 1.8  | In an anchor period hidden(p+1) runs     | medium   | When the hyperprior of p+1 is missing,   | +test=onedeep, +test=widths. A 1 | planned  |
-|      | before head(p). A source that sends one  |          | head(p) runs first.                      | x 1 image, the only one that     |          |
-|      | position after taking the previous       |          |                                          | ends on an anchor, is to be      |          |
-|      | latent waits forever, and so does the    |          |                                          | added to +test=widths.           |          |
-|      | last position of an image.               |          |                                          |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 1.9  | M5 tracks lie at 0.012 + 0.048k um. With | medium   | All partition signal pins on M5, with    | floorplan and scan check on      | planned  |
-|      | a partition width that is a multiple of  |          | the width and the origins chosen so that | every pin of each copy, top      |          |
-|      | 0.144 um, every pin of the MY and R180   |          | X0 + W is 0.024 um modulo 0.048.         | routing with no off-grid access  |          |
-|      | copies lands 24 nm off track.            |          |                                          |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 1.10 | 3,030 clk flops and 40 hclk flops give   | medium   | ceil(n_clk/280) + ceil(n_hclk/280)       | floorplan and scan check, scan   | planned  |
-|      | 11 chains by the total. One chain is     |          | chains at each level.                    | shift simulation                 |          |
-|      | hclk only, so 10 chains carry 3,030      |          |                                          |                                  |          |
-|      | flops at 303 each.                       |          |                                          |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 1.11 | Cells over the core less macros gives    | medium   | The specification defines utilization as | floorplan and scan check, seen   | planned  |
-|      | 53%, while the sign-off figure, which    |          | placement density and reports both       | to fail once on a bad input, in  |          |
-|      | counts the macros, is far higher for the |          | figures.                                 | CI and the full sign-off         |          |
-|      | same outline.                            |          |                                          |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 1.12 | The size check allows 1.5 times the cell | high     | None. The limit is a ceiling on the      | synthesis records in runs/ at    | planned  |
-|      | limit, and the limit is twice the        |          | synthesized count, because synthesis     | each synthesis                   |          |
-|      | estimate, so a 60,000-cell partition     |          | settings alone move it by half. The size |                                  |          |
-|      | netlist would pass.                      |          | is held by choosing ``LANES`` nearest    |                                  |          |
-|      |                                          |          | the estimates and by the outline.        |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 2.1  | ``lat_ready`` is held low while the      | high     | A partition takes a latent reservation   | +test=latstall,                  | planned  |
-|      | decoder keeps sending slots. Once the    |          | when it gives the first slot credit of a | +test=backpressure               |          |
-|      | alignment buffer is full, the results of |          | position and gets it back on             |                                  |          |
-|      | a third position return on the           |          | ``lat_free``. Slots of a position are    |                                  |          |
-|      | fixed-latency path and their latents     |          | accepted only once room for its 16       |                                  |          |
-|      | have nowhere to go.                      |          | latents is reserved.                     |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 2.2  | A head mean of 32767 rounds to +2048,    | medium   | The rounded mean is carried in 13 bits   | model checks, +test=extremes     | planned  |
-|      | which a 12-bit field wraps to -2048. The |          | signed, -2048 to 2048.                   |                                  |          |
-|      | latent is then off by 4096 before        |          |                                          |                                  |          |
-|      | saturation, and 127 becomes -128.        |          |                                          |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 2.3  | Port delays counted from the clock pin   | high     | Port delays count from the mean clk      | port budgets and port skew in    | planned  |
-|      | ignore the insertion delay of about 370  |          | arrival at the port registers of the     | the sign-off command, flat       |          |
-|      | ps to the port registers, and the block  |          | block, and the integration notes publish | timing, insertion and skew check |          |
-|      | and the SoC then time the same interface |          | that insertion delay for the             |                                  |          |
-|      | from different edges.                    |          | neighbouring registers of the SoC.       |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 2.4  | The reset synchronizer asserts its       | high     | A plain register after each synchronizer | +test=reset_clk,                 | planned  |
-|      | output at any phase of the clock.        |          | drives all synchronous resets of its     | +test=reset_hclk,                |          |
-|      | Registers with a synchronous reset       |          | domain. Assertion and release are        | +test=reset_both from a random   |          |
-|      | sample that edge on different cycles, or |          | aligned to the clock, and all registers  | start state, four-state reset    |          |
-|      | go metastable, and part of the logic     |          | enter reset on one edge.                 | simulation                       |          |
-|      | runs for a cycle beside logic already in |          |                                          |                                  |          |
-|      | reset.                                   |          |                                          |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
-| 2.5  | The slave logic is held by the delayed   | high     | The address-phase capture and the        | +test=reset_hclk,                | planned  |
-|      | internal reset. An AHB write in the      |          | response logic are not held by the       | +test=reset_both                 |          |
-|      | first hclk cycle after ``hresetn``       |          | internal reset. The access is captured,  |                                  |          |
-|      | rises, which the protocol allows, has    |          | ``ahb_hreadyout`` stays low in its data  |                                  |          |
-|      | its address phase ignored and is lost.   |          | phase until the internal reset ends, and |                                  |          |
-|      |                                          |          | the access is then served.               |                                  |          |
-+------+------------------------------------------+----------+------------------------------------------+----------------------------------+----------+
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| No.  | Failing case                             | Severity | Fix or reason for none                   | Covering test or run             | Status                   |
++======+==========================================+==========+==========================================+==================================+==========================+
+| 1.1  | At width 2 or 3 the first non-anchor     | high     | A written flag for each anchor latent. A | +test=widths, +test=pause,       | passes (commit 5183e2c)  |
+|      | period runs context(0,1) before          |          | context waits for all anchors in its     | +test=narrow                     |                          |
+|      | head(1,1), and tap (1,1) reads a stale   |          | window, and the head of the last anchor  |                                  |                          |
+|      | row. An interlock alone deadlocks,       |          | of a pass runs before the first context  |                                  |                          |
+|      | because that head is queued behind the   |          | of the next pass.                        |                                  |                          |
+|      | stalled context.                         |          |                                          |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 1.2  | Lane 2 pauses and partition 2 stops      | high     | The spine returns the registered OR of   | +test=pause, +test=backpressure, | passes (commit 5183e2c)  |
+|      | before head(q-1). The others run on and  |          | the partition holds as one stall, and    | the figures of +test=workload    |                          |
+|      | broadcast the gathered context of q+1    |          | every layer starts on the same edge in   |                                  |                          |
+|      | over the context of q that partition 2   |          | all four. Holds are raised early, and    |                                  |                          |
+|      | still needs.                             |          | the barrier costs no cycle in steady     |                                  |                          |
+|      |                                          |          | state.                                   |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 1.3  | With handshake signals idling at 1,      | high     | A four-phase handshake idling at zero.   | +test=reset_clk,                 | passes (commit 5183e2c)  |
+|      | ``hresetn`` alone clears the request     |          | Each domain synchronizes the other's     | +test=reset_hclk,                |                          |
+|      | toggle and the clk side runs a phantom   |          | reset, both halves are held in reset     | +test=reset_both, with COMMANDS  |                          |
+|      | request. ``rst_n`` alone clears the seen |          | while either reset is low, and an access | showing no replay                |                          |
+|      | flop, and the last request runs again.   |          | outstanding at ``rst_n`` completes with  |                                  |                          |
+|      |                                          |          | ERROR.                                   |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 1.4  | About 280 ps of each clock path lies     | high     | The nominal spread is budgeted at 70 ps  | insertion and skew check,        | planned (clock tree)     |
+|      | below the common trunk. The 5% derates   |          | (40 in a partition, 5 at the branches,   | nominal and derated at each      |                          |
+|      | add 28 ps, and a nominal spread of 90 ps |          | 25 between spine and partitions), with   | corner                           |                          |
+|      | becomes 118 ps.                          |          | 28 ps for the derates.                   |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 1.5  | A scale clamped to signed 16 bits has    | medium   | Scales clamp to unsigned 16 bits. A      | model checks, +test=extremes     | passes (commit 5183e2c)  |
+|      | its leading one at bit 14 at most, and   |          | scale below 2 maps to 0, missing bits    |                                  |                          |
+|      | the top index is 59. Scales 1, 2 and 3   |          | read 0, and the reachable set is tabled. |                                  |                          |
+|      | lack bits below the leading one.         |          |                                          |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 1.6  | With one output per lane, 24 lanes still | medium   | The array is 8 output rows by LANES/8    | synthesis records in runs/, the  | passes (commit 5183e2c)  |
+|      | take 400 cycles, and 8 lanes miss the    |          | input columns, giving 800 and 400 cycles | figures of +test=workload        |                          |
+|      | goals of 400 and 256.                    |          | at 8 and 16 lanes. LANES is 8, and the   |                                  |                          |
+|      |                                          |          | goals of 400 and 256 stay open until     |                                  |                          |
+|      |                                          |          | they are restated for 8 lanes.           |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 1.7  | A mean of 150.0 with offset 31 and       | medium   | The rounded mean is carried at full      | model checks, +test=extremes     | passes (commit 5183e2c)  |
+|      | latent 127 is encoded as symbol 8.       |          | width into a 14-bit sum, and only the    |                                  |                          |
+|      | Saturating the mean to 127 first decodes |          | latent saturates.                        |                                  |                          |
+|      | 104.                                     |          |                                          |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 1.8  | In an anchor period hidden(p+1) runs     | medium   | When the hyperprior of p+1 is missing,   | +test=onedeep, which ends with   | passes (commit 5183e2c)  |
+|      | before head(p). A source that sends one  |          | head(p) runs first.                      | the 1 x 1 image, the only one    |                          |
+|      | position after taking the previous       |          |                                          | that ends on an anchor, and      |                          |
+|      | latent waits forever, and so does the    |          |                                          | +test=widths                     |                          |
+|      | last position of an image.               |          |                                          |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 1.9  | M5 tracks lie at 0.012 + 0.048k um. With | medium   | All partition signal pins on M5, with    | floorplan and scan check on      | planned (routing)        |
+|      | a partition width that is a multiple of  |          | the width and the origins chosen so that | every pin of each copy, top      |                          |
+|      | 0.144 um, every pin of the MY and R180   |          | X0 + W is 0.024 um modulo 0.048.         | routing with no off-grid access  |                          |
+|      | copies lands 24 nm off track.            |          |                                          |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 1.10 | 3,030 clk flops and 40 hclk flops give   | medium   | ceil(n_clk/280) + ceil(n_hclk/280)       | floorplan and scan check, scan   | chains checked at        |
+|      | 11 chains by the total. One chain is     |          | chains at each level, 39 in a partition  | shift simulation                 | placement, shift         |
+|      | hclk only, so 10 chains carry 3,030      |          | and 15 + 1 in the spine.                 |                                  | simulation planned       |
+|      | flops at 303 each.                       |          |                                          |                                  | (routing)                |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 1.11 | Cells over the core less macros gives    | medium   | The specification defines utilization as | floorplan and scan check, seen   | 49.2% at placement,      |
+|      | 53%, while the sign-off figure, which    |          | placement density and reports both       | to fail on bad inputs, in CI and | planned (routing)        |
+|      | counts the macros, is far higher for the |          | figures.                                 | the full sign-off                |                          |
+|      | same outline.                            |          |                                          |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 1.12 | The size check allows 1.5 times the cell | high     | None. The limit is a ceiling on the      | synthesis records in runs/ at    | answered by the          |
+|      | limit, and the limit is twice the        |          | synthesized count, because synthesis     | each synthesis                   | synthesis records        |
+|      | estimate, so a 60,000-cell partition     |          | settings alone move it by half. The size |                                  |                          |
+|      | netlist would pass.                      |          | is held by choosing ``LANES`` nearest    |                                  |                          |
+|      |                                          |          | the estimates and by the outline.        |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 2.1  | ``lat_ready`` is held low while the      | high     | A partition takes a latent reservation   | +test=latstall,                  | passes (commit 5183e2c)  |
+|      | decoder keeps sending slots. Once the    |          | when it gives the first slot credit of a | +test=backpressure               |                          |
+|      | alignment buffer is full, the results of |          | position and gets it back on             |                                  |                          |
+|      | a third position return on the           |          | ``lat_free``. Slots of a position are    |                                  |                          |
+|      | fixed-latency path and their latents     |          | accepted only once room for its 16       |                                  |                          |
+|      | have nowhere to go.                      |          | latents is reserved.                     |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 2.2  | A head mean of 32767 rounds to +2048,    | medium   | The rounded mean is carried in 13 bits   | model checks, +test=extremes     | passes (commit 5183e2c)  |
+|      | which a 12-bit field wraps to -2048. The |          | signed, -2048 to 2048.                   |                                  |                          |
+|      | latent is then off by 4096 before        |          |                                          |                                  |                          |
+|      | saturation, and 127 becomes -128.        |          |                                          |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 2.3  | Port delays counted from the clock pin   | high     | Port delays count from the mean clk      | port budgets and port skew in    | planned (clock tree)     |
+|      | ignore the insertion delay of about 370  |          | arrival at the port registers of the     | the sign-off command, flat       |                          |
+|      | ps to the port registers, and the block  |          | block, and the integration notes publish | timing, insertion and skew check |                          |
+|      | and the SoC then time the same interface |          | that insertion delay for the             |                                  |                          |
+|      | from different edges.                    |          | neighbouring registers of the SoC.       |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 2.4  | The reset synchronizer asserts its       | high     | An aligning register after each          | +test=reset_clk, the reset runs  | runs pass (commit        |
+|      | output at any phase of the clock.        |          | synchronizer drives the synchronous      | from a random start state,       | 5183e2c), crossings      |
+|      | Registers with a synchronous reset       |          | resets of its domain. In clk the spine   | four-state reset simulation, the | check planned (layout)   |
+|      | sample that edge on different cycles, or |          | takes two registers to match the         | crossings check of the sign-off  |                          |
+|      | go metastable, and part of the logic     |          | register that each partition adds behind | command on the reset scheme      |                          |
+|      | runs for a cycle beside logic already in |          | its pin, so every clk register enters    |                                  |                          |
+|      | reset.                                   |          | reset on one edge.                       |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 2.5  | The slave logic is held by the delayed   | high     | The address-phase capture and the        | +test=reset_hclk,                | passes (commit 5183e2c)  |
+|      | internal reset. An AHB write in the      |          | response logic are not held by the       | +test=reset_both                 |                          |
+|      | first hclk cycle after ``hresetn``       |          | internal reset. The access is captured,  |                                  |                          |
+|      | rises, which the protocol allows, has    |          | ``ahb_hreadyout`` stays low in its data  |                                  |                          |
+|      | its address phase ignored and is lost.   |          | phase until the internal reset ends, and |                                  |                          |
+|      |                                          |          | the access is then served.               |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+

@@ -6,7 +6,7 @@ Coppermine-EPN Integration Notes
 ================
 
 Coppermine-EPN is delivered as one hard block, ``epn_top``, with the four
-copies of the partition ``epn_part`` inside it. The die is 397.704 x 265.140 um
+copies of the partition ``epn_part`` inside it. The die is 444.408 x 296.460 um
 (Coppermine-EPN Specification, section 8). The views below are built from the
 final layout of each level by the top-level Makefile. The corners are SS (0.63
 V, 100 C) and FF (0.77 V, 0 C).
@@ -70,7 +70,7 @@ synchronizers.
 =======
 
 The top carries its grid on M8 and M9, and the SoC feeds it from bumps at a 40
-um pitch for each rail, about 66 sites per rail over the die. The static
+um pitch for each rail, about 82 sites per rail over the die. The static
 IR-drop limit of 3% is shared as 2.0% in the top and 1.0% in each partition,
 and the drop of the SoC up to the bumps is outside it. The block draws about
 170 mW at TT, about 240 mA at 0.7 V, as an estimate.
@@ -79,14 +79,14 @@ and the drop of the SoC up to the bumps is outside it. The block draws about
 5 Test
 ======
 
-The scan ports are ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``, 76
-chains wide in the planning figures. The first synthesis sets the final count.
-Chains shift at 200 MHz (5.0 ns on both clocks) with ``scan_en`` and
-``test_mode`` high, and hold at most 300 flops each, all in one clock domain.
-The chains use ``SDFH`` cells, which have only a QN output, so each chain
-inverts. In shift mode both resets are driven straight from their pins. The
-list of chains, with their ports, lengths and domains, is handed over with the
-netlist.
+The scan ports are ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``.
+The 172 chains are numbered as given in the Coppermine-EPN Specification,
+section 11. Chains shift at 200 MHz (5.0 ns on both clocks) with ``scan_en``
+and ``test_mode`` high, and hold at most 300 flops each, all in one clock
+domain. The chains use ``SDFH`` cells, which have only a QN output, so each
+chain inverts. In shift mode both resets are driven straight from their pins.
+The list of chains, with their ports, lengths and domains, is handed over with
+the netlist.
 
 
 6 Estimates

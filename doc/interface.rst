@@ -46,14 +46,14 @@ Port                  Width  Dir  Edge    Clock   External
 ``rans_res``          152    out  south   clk     329 ps
 ``scan_en``           1      in   west    both    2.0 ns
 ``test_mode``         1      in   west    static
-``scan_in``           76     in   west    both    2.0 ns
-``scan_out``          76     out  west    both    2.0 ns
+``scan_in``           172    in   west    both    2.0 ns
+``scan_out``          172    out  west    both    2.0 ns
 ====================  =====  ===  ======  ======  ========
 
 The scan ports are timed in shift mode against the 5.0 ns clocks, and
-``scan_en`` and ``test_mode`` are held low in function mode. The scan width of
-76 chains is a planning figure (Coppermine-EPN Specification, section 11). Lane
-k uses bit k of the four lane control ports, ``rans_slot[16k+15:16k]`` and
+``scan_en`` and ``test_mode`` are held low in function mode. The chains are
+numbered as given in the Coppermine-EPN Specification, section 11. Lane k uses
+bit k of the four lane control ports, ``rans_slot[16k+15:16k]`` and
 ``rans_res[38k+37:38k]``, and serves partition k.
 
 
@@ -324,17 +324,18 @@ behind it is in reset.
 |              | latent output and partitions are     | reads. It answers each access    | ``rans_slot_ready``,       |
 |              | reset, and an image in progress is   | that needs the clk domain with   | ``rans_res_valid`` and     |
 |              | abandoned. Registers return to their | ERROR until the hclk copy of     | ``lat_valid`` are low from |
-|              | reset values. Memory contents are    | ``rst_n`` is released.           | the second clk edge after  |
+|              | reset values. Memory contents are    | ``rst_n`` is released.           | the third clk edge after   |
 |              | kept, and parts held in a staging    |                                  | ``rst_n`` falls, and stay  |
 |              | register are lost.                   |                                  | low until an image starts. |
 +--------------+--------------------------------------+----------------------------------+----------------------------+
 | ``hresetn``  | The engine goes on, and an image in  | The slave and the hclk half of   | Unaffected.                |
 |              | progress completes. The register     | the crossing are reset.          |                            |
 |              | file keeps its contents. The clk     | ``ahb_hreadyout`` is high and    |                            |
-|              | half of the crossing is held in      | ``ahb_hresp`` is OKAY while      |                            |
-|              | reset.                               | ``hresetn`` is low, and          |                            |
-|              |                                      | transfers presented then are     |                            |
-|              |                                      | ignored.                         |                            |
+|              | half of the crossing is held in      | ``ahb_hresp`` is OKAY from the   |                            |
+|              | reset.                               | first hclk edge after            |                            |
+|              |                                      | ``hresetn`` falls until it       |                            |
+|              |                                      | rises, and transfers presented   |                            |
+|              |                                      | then are ignored.                |                            |
 +--------------+--------------------------------------+----------------------------------+----------------------------+
 | both         | As for ``rst_n``.                    | As for ``hresetn``.              | As for ``rst_n``.          |
 +--------------+--------------------------------------+----------------------------------+----------------------------+
@@ -383,19 +384,22 @@ lengths. In shift mode ``test_mode`` bypasses the reset synchronizers.
 +--------------+--------------------------+------------------------------------------------------------------+
 | Reset        | Minimum low time         | Reason                                                           |
 +==============+==========================+==================================================================+
-| ``rst_n``    | 8 clk cycles and 4 hclk  | The clk path (synchronizer, alignment register and the spine     |
-|              | cycles (8.0 ns)          | register of each partition) needs up to four clk edges to put    |
-|              |                          | the last partition register in reset, and the clk synchronizer   |
-|              |                          | of the request must then be flushed after the hclk half has      |
-|              |                          | dropped its request. The hclk copy of ``rst_n`` must hold the    |
-|              |                          | hclk half until its request is cleared and the acknowledge       |
+| ``rst_n``    | 8 clk cycles and 4 hclk  | Every clk register enters reset on the third clk edge after      |
+|              | cycles (8.0 ns)          | ``rst_n`` falls, through the synchronizer and two registers      |
+|              |                          | (Coppermine-EPN Specification, section 10). The hclk copy of     |
+|              |                          | ``rst_n`` makes the hclk half drop its request by the second     |
+|              |                          | hclk edge, and the clk synchronizer of the request must then be  |
+|              |                          | flushed before the clk half leaves reset. The hclk copy must     |
+|              |                          | hold the hclk half until the acknowledge has dropped and its     |
 |              |                          | synchronizer is flushed.                                         |
 +--------------+--------------------------+------------------------------------------------------------------+
-| ``hresetn``  | 8 hclk cycles and 4 clk  | The hclk path (synchronizer and alignment register) must put the |
-|              | cycles (16 ns)           | slave and the hclk half of the crossing in reset and then flush  |
-|              |                          | the hclk synchronizer of the acknowledge. The clk copy of        |
-|              |                          | ``hresetn`` must hold the clk half until its acknowledge is      |
-|              |                          | cleared and the request synchronizer is flushed.                 |
+| ``hresetn``  | 8 hclk cycles and 4 clk  | The response logic of the slave is reset from the pin on the     |
+|              | cycles (16 ns)           | first hclk edge. The hclk half of the crossing drops its request |
+|              |                          | by the second hclk edge, through the synchronizer and its        |
+|              |                          | register, and the hclk synchronizer of the acknowledge must then |
+|              |                          | be flushed before that half leaves reset. The clk copy of        |
+|              |                          | ``hresetn`` must hold the clk half until its acknowledge has     |
+|              |                          | dropped and the request synchronizer is flushed.                 |
 +--------------+--------------------------+------------------------------------------------------------------+
 
 
@@ -473,9 +477,9 @@ captured by a register within 20 um of its pin.
 +-----------------+-------+---------+----------------------------------------------------------------------+
 | ``test_mode``   | in    | 1       | test mode                                                            |
 +-----------------+-------+---------+----------------------------------------------------------------------+
-| ``scan_in``     | in    | 16      | scan chain inputs (planning figure)                                  |
+| ``scan_in``     | in    | 39      | scan chain inputs                                                    |
 +-----------------+-------+---------+----------------------------------------------------------------------+
-| ``scan_out``    | out   | 16      | scan chain outputs, tied low in the RTL                              |
+| ``scan_out``    | out   | 39      | scan chain outputs, tied low in the RTL                              |
 +-----------------+-------+---------+----------------------------------------------------------------------+
 
 One set of port budgets holds in all four placed orientations. Of the 943 ps
