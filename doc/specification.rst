@@ -439,18 +439,20 @@ LANES  Context  Hidden  Head  Non-anchor  Anchor  Non-anchor time
 =====  =======  ======  ====  ==========  ======  ===============
 
 ``LANES`` is 8, the value whose synthesized partition lies nearest the planning
-estimate of 24,000 cells (30,410 cells, against 31,871 at 16 lanes). The
+estimate of 24,000 cells (30,410 cells, against 31,871 at 16 lanes, both with
+16 scan ports). The
 throughput goals of 400 and 256 cycles are written for 16 lanes and stay open
 until they are restated for 8 lanes. The synthesized sizes of both levels are
-listed below, with the standard-cell area before scan and the clock tree.
+listed below with their 39 and 16 scan ports, with the standard-cell area
+before scan and the clock tree.
 
 =========================  ============  ============
 Figure                     ``epn_part``  Spine
 =========================  ============  ============
-Cells                      30,410        11,230
+Cells                      30,467        11,230
 Flops on ``clk``           10,787        4,043
 Flops on ``hclk``          0             131
-Standard-cell area (um2)   5,241.9       1,799.7
+Standard-cell area (um2)   5,245.7       1,799.7
 SLVT share                 4.0%          0.6%
 =========================  ============  ============
 

@@ -8,6 +8,6 @@ part_place_strong_weight,global placement,48.4,0.0,,0.0990,,6637
 part_place_10807_flops,global placement,49.1,0.0,,0.0987,,6652
 lanes_8_trial,synthesis,0,,,,,4240.6
 lanes_24_trial,synthesis,4,,,,,5263.7
-synth_part_lanes8,synthesis,4,,,,,5241.9
+synth_part_lanes8,synthesis,4,,,,,5245.7
 part_place_lanes8,global placement,67.0,0.0,,0.0998,,6470
 top_place_lanes8,placement,80.7,0.0,,0.0895,,3348.3
