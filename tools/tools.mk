@@ -16,8 +16,18 @@ SYNTH := gatesyn tools/synth.tcl
 # anything else that the tool would drop or guess.
 LAYOUT_ALLOW :=
 export LAYOUT_HOOK := tools/layout_hook.tcl
+ROUTE_HOOK         := tools/route_hook.tcl
 LAYOUT       := laypnr -threads $(TOOL_THREADS) -no_splash --no-guess \
                 $(if $(LAYOUT_ALLOW),--allow $(LAYOUT_ALLOW)) -exit
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# The flat timing and clock scripts judge unannotated loaded nets and
+# unconstrained endpoints themselves, so those two timer messages pass.
+TIMING_HOOK := tools/timing_hook.tcl
+TIMING      := LAYOUT_HOOK=$(TIMING_HOOK) laypnr -threads $(TOOL_THREADS) -no_splash --no-guess \
+               --allow STA-3366,STA-9764 -exit
 
 # ----------------------------------------------------------------------------
 # Equivalence
