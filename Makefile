@@ -97,6 +97,36 @@ $(PART_DIR)/2_place.odb: $(call stamp,$(PART_DIR)/1_floorplan.odb constraints/ep
 	    || { tail -20 $(PART_DIR)/2_place.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Partition clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+.PHONY: part-cts part-route part-gds
+
+part-cts:   $(PART_DIR)/3_cts.odb
+part-route: $(PART_DIR)/final.odb
+part-gds:   $(PART_DIR)/final.gds
+
+$(PART_DIR)/3_cts.odb: $(call stamp,$(PART_DIR)/2_place.odb constraints/epn_part.sdc \
+        flow/part/setup.tcl flow/part/corners.tcl flow/part/cts.tcl $(ROUTE_HOOK))
+	LAYOUT_HOOK=$(ROUTE_HOOK) $(LAYOUT) flow/part/cts.tcl > $(PART_DIR)/3_cts.log 2>&1 \
+	    || { tail -20 $(PART_DIR)/3_cts.log; exit 1; }
+	@grep "^cts:" $(PART_DIR)/3_cts.log
+
+# The route stage writes 4_route and the filled final database and DEF.
+$(PART_DIR)/final.odb: $(call stamp,$(PART_DIR)/3_cts.odb constraints/epn_part.sdc \
+        flow/part/setup.tcl flow/part/corners.tcl flow/part/route.tcl $(ROUTE_HOOK))
+	LAYOUT_HOOK=$(ROUTE_HOOK) $(LAYOUT) flow/part/route.tcl > $(PART_DIR)/4_route.log 2>&1 \
+	    || { tail -20 $(PART_DIR)/4_route.log; exit 1; }
+	@grep "^route:" $(PART_DIR)/4_route.log
+
+# The kit ships no layout for the SRAMs, so they stay empty cells, which
+# sign-off treats as black boxes.
+$(PART_DIR)/final.gds: $(call stamp,$(PART_DIR)/final.odb scripts/def_to_gds.py)
+	klayout -zz -r scripts/def_to_gds.py -rd def=$(PART_DIR)/final.def -rd out=$@ \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(PART_DIR)/5_gds.log 2>&1 \
+	    || { tail -20 $(PART_DIR)/5_gds.log; exit 1; }
+	@grep "^gds:" $(PART_DIR)/5_gds.log
+
+# ----------------------------------------------------------------------------
 # Partition checks
 # ----------------------------------------------------------------------------
 .PHONY: part-check part-check-bad part-equivalence part-early part-image ci-part
@@ -241,3 +271,214 @@ function-top:
 # Continuous integration
 # ============================================================================
 ci: model-test cases-check function-top function-part ci-part top-views ci-top
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+# Every chain of a placed netlist shifts a pattern at once, with scan_en and
+# test_mode asserted. The expected length and polarity of each chain are
+# traced from the netlist. A block's chains are traced in its own netlist
+# and then followed through its instances in the top.
+include tools/scan.mk
+
+SCAN_DIR    := build/scan
+SCAN_BENCH  := tb/scan_shift_tb.sv
+SCAN_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram7_64x256.v tb/models/fakeram_256x128.v
+SCAN_BAD    := tests/fixtures/scan_bad
+
+.PHONY: part-scan-sim part-scan-sim-bad top-scan-sim
+
+# $(call scan_prepare,FOLDER,NETLIST,MODULE,BLOCKS)
+scan_prepare = python3 scripts/scan_shift.py prepare --netlist $(2) --top $(3) --out $(1) \
+    $(addprefix --model ,$(SCAN_MODELS)) $(addprefix --block ,$(4))
+
+# $(call scan_shift,FOLDER,NETLIST,CHAINS,LOG) exits with the simulator.
+scan_shift = $(SCAN_SIM) -f $(1)/files.f $(SCAN_MODELS) $(2) $(SCAN_BENCH) +chains=$(3) > $(4) 2>&1
+
+# A run passes when the simulator exits 0 and the bench ends on SCAN PASS.
+define scan_pass
+	@begin=$$(date +%s); \
+	$(call scan_shift,$(1),$(2),$(1)/chains.txt,$(1)/shift.log); status=$$?; \
+	echo "scan shift of $(2): $$(( $$(date +%s) - begin )) s, exit $$status"; \
+	grep -E '^(SCAN|ERROR)' $(1)/shift.log | head -20; \
+	[ $$status -eq 0 ] && grep -q '^SCAN PASS' $(1)/shift.log && ! grep -q 'SCAN FAIL' $(1)/shift.log
+endef
+
+# Each line of the expected file must stand in the log.
+define scan_expect
+	@while IFS= read -r line; do \
+	    grep -F -q -- "$$line" $(2) || { echo "missing from $(2): $$line"; exit 1; }; \
+	done < $(1)
+endef
+
+part-scan-sim: $(PART_DIR)/2_place.odb
+	@mkdir -p $(SCAN_DIR)
+	$(call scan_prepare,$(SCAN_DIR)/part,$(PART_DIR)/2_place.v,epn_part)
+	$(call scan_pass,$(SCAN_DIR)/part,$(PART_DIR)/2_place.v)
+
+# The bench must fail on a missing netlist or chain description, on an
+# unreadable description, on two flops swapped between chains and on a cut
+# chain. The bad netlists are run against the good netlist's description.
+part-scan-sim-bad: part-scan-sim
+	@rm -rf $(SCAN_DIR)/part_bad && mkdir -p $(SCAN_DIR)/part_bad
+	! $(call scan_prepare,$(SCAN_DIR)/part_bad,$(SCAN_DIR)/part_bad/missing.v,epn_part) \
+	    > $(SCAN_DIR)/part_bad/missing_netlist.log 2>&1
+	grep -q "FAIL no netlist" $(SCAN_DIR)/part_bad/missing_netlist.log
+	! $(call scan_shift,$(SCAN_DIR)/part,$(SCAN_DIR)/part_bad/missing.v,$(SCAN_DIR)/part/chains.txt,$(SCAN_DIR)/part_bad/missing_run.log)
+	! grep -q "SCAN PASS" $(SCAN_DIR)/part_bad/missing_run.log
+	! $(call scan_shift,$(SCAN_DIR)/part,$(PART_DIR)/2_place.v,$(SCAN_DIR)/part_bad/missing.txt,$(SCAN_DIR)/part_bad/missing_chains.log)
+	grep -q "SCAN FAIL chain description .* cannot be read" $(SCAN_DIR)/part_bad/missing_chains.log
+	sed '2s/ [0-9]* / x /' $(SCAN_DIR)/part/chains.txt > $(SCAN_DIR)/part_bad/garbled.txt
+	! $(call scan_shift,$(SCAN_DIR)/part,$(PART_DIR)/2_place.v,$(SCAN_DIR)/part_bad/garbled.txt,$(SCAN_DIR)/part_bad/garbled.log)
+	grep -q "SCAN FAIL .*: line 2 is not" $(SCAN_DIR)/part_bad/garbled.log
+	python3 $(SCAN_BAD)/break_chains.py --netlist $(PART_DIR)/2_place.v --chains $(SCAN_DIR)/part/chains.json \
+	    --out $(SCAN_DIR)/part_bad
+	! $(call scan_shift,$(SCAN_DIR)/part,$(SCAN_DIR)/part_bad/swapped.v,$(SCAN_DIR)/part/chains.txt,$(SCAN_DIR)/part_bad/swapped.log)
+	$(call scan_expect,$(SCAN_DIR)/part_bad/swapped.expected,$(SCAN_DIR)/part_bad/swapped.log)
+	! $(call scan_shift,$(SCAN_DIR)/part,$(SCAN_DIR)/part_bad/cut.v,$(SCAN_DIR)/part/chains.txt,$(SCAN_DIR)/part_bad/cut.log)
+	$(call scan_expect,$(SCAN_DIR)/part_bad/cut.expected,$(SCAN_DIR)/part_bad/cut.log)
+	! $(call scan_prepare,$(SCAN_DIR)/part_bad/cut,$(SCAN_DIR)/part_bad/cut.v,epn_part) > $(SCAN_DIR)/part_bad/cut_trace.log 2>&1
+	grep -q "FAIL chain .* branches or stops" $(SCAN_DIR)/part_bad/cut_trace.log
+	@grep -h "SCAN FAIL chain [0-9]" $(SCAN_DIR)/part_bad/swapped.log $(SCAN_DIR)/part_bad/cut.log
+	@echo "part-scan-sim-bad: the bench failed on every bad input, as it must"
+
+# The top runs with the placed partition netlist in each partition
+# instance, so its partition chains are shifted end to end.
+top-scan-sim: $(TOP_DIR)/2_place.odb part-scan-sim
+	$(call scan_prepare,$(SCAN_DIR)/top,$(TOP_DIR)/2_place.v,epn_top,epn_part=$(SCAN_DIR)/part/chains.json)
+	$(call scan_pass,$(SCAN_DIR)/top,$(TOP_DIR)/2_place.v)
+
+# Continuous integration runs the scan shift at both levels.
+ci-part: part-scan-sim part-scan-sim-bad
+ci-top:  top-scan-sim
+
+# ============================================================================
+# Flat timing, clock insertion and skew
+# ============================================================================
+# Both levels are linked flat, with the partition netlist in each of the
+# four copies. Until a level has extracted parasitics, its wires are
+# estimated from the database that was saved beside its netlist.
+FLAT_DIR := build/k
+
+FLAT_PART_NETLIST ?= $(PART_DIR)/2_place.v
+FLAT_TOP_NETLIST  ?= $(TOP_DIR)/2_place.v
+FLAT_PART_DB      ?= $(FLAT_PART_NETLIST:.v=.odb)
+FLAT_TOP_DB       ?= $(FLAT_TOP_NETLIST:.v=.odb)
+
+# Extracted parasitics, one file a corner, with CORNER in the name standing
+# for SS, TT or FF (for example build/signoff/epn_part/parasitics/CORNER.spef).
+FLAT_PART_SPEF ?=
+FLAT_TOP_SPEF  ?=
+
+# Set to 1 to report negative slack at the placement stage without failing.
+FLAT_ALLOW_NEGATIVE ?= 0
+
+SKEW_INSERTION_LIMIT := 595
+SKEW_LIMIT           := 100
+SKEW_DIR             ?= $(FLAT_DIR)/skew
+
+estimate_name = $(FLAT_DIR)/estimate/$(basename $(1))
+
+ifeq ($(FLAT_PART_SPEF)$(FLAT_TOP_SPEF),)
+FLAT_PARASITICS := estimated
+FLAT_PART_WIRES := $(call estimate_name,$(FLAT_PART_DB)).spef
+FLAT_TOP_WIRES  := $(if $(FLAT_TOP_NETLIST),$(call estimate_name,$(FLAT_TOP_DB)).spef)
+FLAT_INPUTS     := $(FLAT_PART_WIRES) $(FLAT_TOP_WIRES)
+else
+FLAT_PARASITICS := extracted
+FLAT_PART_WIRES := $(FLAT_PART_SPEF)
+FLAT_TOP_WIRES  := $(FLAT_TOP_SPEF)
+FLAT_INPUTS     :=
+endif
+
+.PHONY: flat-timing flat-timing-bad clock-skew clock-skew-part clock-skew-bad
+
+# Wire estimate and netlist of one placed or clock-tree database, under
+# the database's own path.
+$(FLAT_DIR)/estimate/%.spef $(FLAT_DIR)/estimate/%.v &: $(HASH_DIR)/%.odb.sha $(HASH_DIR)/scripts/level_parasitics.tcl.sha
+	@mkdir -p $(@D)
+	LEVEL_DB=$*.odb LEVEL_SPEF=$(FLAT_DIR)/estimate/$*.spef LEVEL_NETLIST=$(FLAT_DIR)/estimate/$*.v \
+	    $(TIMING) scripts/level_parasitics.tcl > $(FLAT_DIR)/estimate/$*.log 2>&1 \
+	    || { tail -20 $(FLAT_DIR)/estimate/$*.log; exit 1; }
+
+# $(call flat_run,SCRIPT,CORNER,LOG,SETTINGS) runs one session at one
+# corner. SETTINGS come last, so that they can replace the inputs.
+define flat_run
+	FLAT_CORNER=$(2) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	    FLAT_PART_SPEF=$(subst CORNER,$(2),$(FLAT_PART_WIRES)) FLAT_TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_WIRES)) \
+	    FLAT_PARASITICS=$(FLAT_PARASITICS) $(4) $(TIMING) $(1) > $(3) 2>&1
+endef
+
+# Setup at SS and hold at FF, in both modes, one session each.
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)/flat
+	@status=0; \
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        start=$$SECONDS; \
+	        log=$(FLAT_DIR)/flat/$${mode}_$$corner.log; \
+	        $(call flat_run,scripts/flat_timing.tcl,$$corner,$$log,SIGNOFF_MODE=$$mode \
+	            FLAT_REPORT_DIR=$(FLAT_DIR)/flat FLAT_ALLOW_NEGATIVE=$(FLAT_ALLOW_NEGATIVE)) || status=1; \
+	        grep "^flat_timing: " $$log | grep -v "^flat_timing: \(epn_top\|every\|no unconstrained\|done\)"; \
+	        echo "flat-timing: $$mode $$corner took $$((SECONDS - start)) s"; \
+	    done; \
+	done; \
+	exit $$status
+
+# Insertion and skew of clk at every corner. The check fails while either
+# level has no clock tree.
+clock-skew: $(FLAT_INPUTS)
+	@mkdir -p $(SKEW_DIR)
+	@status=0; \
+	for corner in SS TT FF; do \
+	    start=$$SECONDS; \
+	    log=$(SKEW_DIR)/$$corner.log; \
+	    $(call flat_run,scripts/clock_skew.tcl,$$corner,$$log,SKEW_INSERTION_LIMIT=$(SKEW_INSERTION_LIMIT) \
+	        SKEW_LIMIT=$(SKEW_LIMIT) SKEW_REPORT=$(SKEW_DIR)/$$corner.rpt) || status=1; \
+	    grep "^clock_skew: " $$log | grep -v "^clock_skew: \(epn_part linked\|epn_top linked\)"; \
+	    echo "clock-skew: $$corner took $$((SECONDS - start)) s"; \
+	done; \
+	exit $$status
+
+# The same check on the partition alone, on its clock-tree database.
+PART_TREE_DB := $(PART_DIR)/3_cts.odb
+clock-skew-part:
+	@$(MAKE) --no-print-directory clock-skew FLAT_TOP_NETLIST= SKEW_DIR=$(FLAT_DIR)/skew_part \
+	    FLAT_PART_DB=$(PART_TREE_DB) FLAT_PART_NETLIST=$(call estimate_name,$(PART_TREE_DB)).v
+
+# Flat timing must fail on a missing netlist and on a top register whose
+# clock is tied off.
+FLAT_BAD     := tests/fixtures/flat_bad
+FLAT_BAD_DIR := $(FLAT_DIR)/flat_bad
+flat-timing-bad: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_BAD_DIR)
+	! $(call flat_run,scripts/flat_timing.tcl,SS,$(FLAT_BAD_DIR)/missing.log,SIGNOFF_MODE=func \
+	    FLAT_REPORT_DIR=$(FLAT_BAD_DIR) FLAT_PART_NETLIST=$(FLAT_BAD_DIR)/missing.v)
+	grep -q "FAIL missing input: partition netlist" $(FLAT_BAD_DIR)/missing.log
+	LEVEL_EDIT=$(FLAT_BAD)/cut_clock.tcl LEVEL_DB=$(FLAT_TOP_DB) LEVEL_SPEF=$(FLAT_BAD_DIR)/top_cut.spef \
+	    LEVEL_NETLIST=$(FLAT_BAD_DIR)/top_cut.v $(TIMING) scripts/level_parasitics.tcl \
+	    > $(FLAT_BAD_DIR)/top_cut_edit.log 2>&1
+	! $(call flat_run,scripts/flat_timing.tcl,SS,$(FLAT_BAD_DIR)/top_cut.log,SIGNOFF_MODE=func \
+	    FLAT_REPORT_DIR=$(FLAT_BAD_DIR) FLAT_TOP_NETLIST=$(FLAT_BAD_DIR)/top_cut.v FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/top_cut.spef)
+	grep -F -q -f $(FLAT_BAD)/expected.txt $(FLAT_BAD_DIR)/top_cut.log
+	@grep -h "FAIL" $(FLAT_BAD_DIR)/missing.log $(FLAT_BAD_DIR)/top_cut.log
+	@echo "flat-timing-bad: the check failed on both bad inputs, as it must"
+
+# The clock check must fail on the placed databases, which have no tree,
+# and on the partition's tree with its largest leaf buffer starved.
+SKEW_BAD     := tests/fixtures/skew_bad
+SKEW_BAD_DIR := $(FLAT_DIR)/skew_bad
+clock-skew-bad: $(FLAT_INPUTS)
+	@mkdir -p $(SKEW_BAD_DIR)
+	! $(call flat_run,scripts/clock_skew.tcl,SS,$(SKEW_BAD_DIR)/placed.log,SKEW_INSERTION_LIMIT=$(SKEW_INSERTION_LIMIT) \
+	    SKEW_LIMIT=$(SKEW_LIMIT) SKEW_REPORT=$(SKEW_BAD_DIR)/placed.rpt)
+	grep -q "FAIL clock tree not built" $(SKEW_BAD_DIR)/placed.log
+	LEVEL_EDIT=$(SKEW_BAD)/weak_leaf.tcl LEVEL_DB=$(PART_TREE_DB) LEVEL_SPEF=$(SKEW_BAD_DIR)/weak_leaf.spef \
+	    LEVEL_NETLIST=$(SKEW_BAD_DIR)/weak_leaf.v $(TIMING) scripts/level_parasitics.tcl \
+	    > $(SKEW_BAD_DIR)/weak_leaf_edit.log 2>&1
+	! $(call flat_run,scripts/clock_skew.tcl,SS,$(SKEW_BAD_DIR)/weak_leaf.log,SKEW_INSERTION_LIMIT=$(SKEW_INSERTION_LIMIT) \
+	    SKEW_LIMIT=$(SKEW_LIMIT) SKEW_REPORT=$(SKEW_BAD_DIR)/weak_leaf.rpt FLAT_TOP_NETLIST= \
+	    FLAT_PART_NETLIST=$(SKEW_BAD_DIR)/weak_leaf.v FLAT_PART_SPEF=$(SKEW_BAD_DIR)/weak_leaf.spef)
+	grep -F -q -f $(SKEW_BAD)/expected.txt $(SKEW_BAD_DIR)/weak_leaf.log
+	@grep -h "FAIL" $(SKEW_BAD_DIR)/placed.log $(SKEW_BAD_DIR)/weak_leaf.log
+	@echo "clock-skew-bad: the check failed on both bad inputs, as it must"

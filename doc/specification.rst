@@ -525,18 +525,22 @@ requantization unit for later functional changes. Each macro has a keep-out
 halo of 1 um on all four sides.
 
 All macros are flush with the far (north) edge of the core, and the west macro
-of each pair is mirrored so that its pins face the channel. Their origins are
-listed below.
+of each pair is mirrored so that its pins face the channel. The macros block
+M1 to M4, so every pin net of a pair leaves through the south mouth of its
+channel. The latent channel is 22 um wide for its 534 nets and the CDF
+channel 33.9 um for its 1,326, and the gaps between the groups are 2 um. With
+narrower channels (12 and 21.9 um) global routing overflowed at those mouths.
+The origins are listed below.
 
 =========================================  ===========  ========  =======
 Macro                                      Orientation  x (um)    y (um)
 =========================================  ===========  ========  =======
 ``u_compute.u_weight_memory.macro[0]``     MY           0.054     41.280
 ``u_compute.u_weight_memory.macro[1]``     R0           32.774    41.280
-``u_compute.u_latent_buffer.macro[0]``     MY           69.494    41.280
-``u_compute.u_latent_buffer.macro[1]``     R0           98.214    41.280
-``u_lookup.u_symbol.u_cdf0``               MY           120.934   31.680
-``u_lookup.u_symbol.u_cdf1``               MY           120.934   78.480
+``u_compute.u_latent_buffer.macro[0]``     MY           51.494    41.280
+``u_compute.u_latent_buffer.macro[1]``     R0           90.214    41.280
+``u_lookup.u_symbol.u_cdf0``               MY           108.934   31.680
+``u_lookup.u_symbol.u_cdf1``               MY           108.934   78.480
 ``u_lookup.u_symbol.u_cdf2``               R0           176.108   31.680
 ``u_lookup.u_symbol.u_cdf3``               R0           176.108   78.480
 =========================================  ===========  ========  =======

@@ -11,3 +11,6 @@ lanes_24_trial,synthesis,4,,,,,5263.7
 synth_part_lanes8,synthesis,4,,,,,5245.7
 part_place_lanes8,global placement,67.0,0.0,,0.0998,,6470
 top_place_lanes8,placement,80.7,0.0,,0.0895,,3348.3
+part_cts_lanes8,clock tree,2.6,0.0,6.5,,,6917
+part_groute_lanes8,global route,,,,9236,,
+part_groute_latent22_cdf34,global route,,,,4,,

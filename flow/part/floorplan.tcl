@@ -42,12 +42,15 @@ set_routing_layers -signal M2-M5
 # ----------------------------------------------------------------------------
 # From west to east: the weight pair, the latent pair and the 2 x 2 CDF
 # block, all flush with the north edge. Each pair turns its pin edges towards
-# its own channel, so the west macro of a pair is mirrored (MY).
+# its own channel, so the west macro of a pair is mirrored (MY). Every pin
+# net of a pair leaves through the south mouth of its channel, because the
+# SRAMs block M1 to M4: 22 um carries the latent pair's 534 nets and 33.9 um
+# the CDF block's 1,326, so the gaps between the groups are kept small.
 set sram_halo        1.0
 set weight_channel  16.0
-set mac_gap         20.0
-set latent_channel  12.0
-set lookup_gap       6.0
+set mac_gap          2.0
+set latent_channel  22.0
+set lookup_gap       2.0
 
 set narrow_master   fakeram_256x128
 set wide_master     fakeram7_64x256

@@ -1,0 +1,115 @@
+# ============================================================================
+# route.tcl : global and detailed routing, fill and final views
+# ============================================================================
+
+source flow/part/setup.tcl
+
+set stage route
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
+
+source flow/part/corners.tcl
+read_db $part_dir/3_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set_dont_use $repair_dont_use
+
+set block [ord::get_db_block]
+
+proc report_slack {step} {
+    puts [format "route: %-14s setup at SS WNS %.1f ps, TNS %.1f ps, hold at FF WNS %.1f ps" $step \
+        [worst_slack -max -scene SS] [total_negative_slack -max -scene SS] [worst_slack -min -scene FF]]
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Without -allow_congestion an overflow stops the stage here, ahead of the
+# detailed route, with the congestion report written.
+set congestion_report $part_dir/4_route_congestion.rpt
+
+global_route -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+report_slack "global route"
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+set hold_margin 5
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+global_route -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+report_slack "repaired"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# Signal routing stays on M2 to M5 (M1 for pin access only), since the top
+# level owns M6 and above over the partition.
+set drc_report $part_dir/4_route_drc.rpt
+
+detailed_route -top_routing_layer M5 -output_drc $drc_report -verbose 1
+set antenna_count [check_antennas -report_file $part_dir/4_route_antenna.rpt]
+set wiring_faults [check_wiring]
+
+save_stage 4_route
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fillers only, to leave the routed M1 and M2 untouched.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+# Written before extraction, which drops the router's patches.
+save_stage final
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $part_dir/final.v
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_slack "extracted"
+report_clock_latency -scenes SS -digits 1
+report_clock_skew -scenes SS -digits 1
+report_checks -scene SS -path_delay max -group_path_count 10 -format end > $part_dir/4_route_setup.rpt
+report_checks -scene FF -path_delay min -group_path_count 10 -format end > $part_dir/4_route_hold.rpt
+report_design_area
+
+# ----------------------------------------------------------------------------
+# Route results
+# ----------------------------------------------------------------------------
+set drc_count 0
+if {[file exists $drc_report]} {
+    set source [open $drc_report]
+    foreach line [split [read $source] \n] {
+        if {[string match violation* [string trim $line]]} { incr drc_count }
+    }
+    close $source
+}
+
+set wire_length 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { incr wire_length [$wire getLength] }
+}
+puts [format "route: %.0f um of signal and clock wire, %d router violations, %d antenna violations, %d wiring faults" \
+    [expr {$wire_length / double([$block getDbUnitsPerMicron])}] $drc_count $antenna_count $wiring_faults]
+
+set failures {}
+if {$drc_count > 0}     { lappend failures "$drc_count router violations" }
+if {$antenna_count > 0} { lappend failures "$antenna_count antenna violations" }
+if {$wiring_faults > 0} { lappend failures "$wiring_faults wiring faults" }
+if {[llength $failures] > 0} {
+    error "route: [join $failures {; }]"
+}

@@ -1,0 +1,62 @@
+# ============================================================================
+# def_to_gds.py : routed DEF merged with the kit's cell GDS
+# ============================================================================
+# Run as: klayout -zz -r scripts/def_to_gds.py -rd def=DEF -rd out=GDS
+#         -rd platform=PLATFORM_DIR
+
+import glob
+import os
+import sys
+
+import pya
+
+platform = os.path.abspath(platform)
+lef_dir = os.path.join(platform, "lef")
+
+# ----------------------------------------------------------------------------
+# DEF with the kit's LEF views
+# ----------------------------------------------------------------------------
+# The LEF paths are given whole, because the .lyt counts its own from the
+# DEF's folder and a missing LEF only warns.
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + [
+    os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")
+] + [os.path.join(lef_dir, f"{sram}.lef") for sram in ("fakeram_256x128", "fakeram7_64x256")]
+for path in config.lef_files:
+    if not os.path.exists(path):
+        sys.exit(f"gds: no LEF {path}")
+
+layout = pya.Layout()
+layout.read(os.path.abspath(globals()["def"]), options)
+top = layout.top_cell()
+
+# ----------------------------------------------------------------------------
+# Cell layouts
+# ----------------------------------------------------------------------------
+# Each cell that the kit draws takes its GDS in place of the LEF abstract.
+# The SRAMs have none, so they keep their LEF pins as black boxes.
+kit = pya.Layout()
+for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
+    kit.read(path)
+
+replaced = 0
+abstract = set()
+for cell in list(layout.each_cell()):
+    if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA") or "_via" in cell.name.lower():
+        continue
+    if kit.has_cell(cell.name):
+        cell.clear()
+        cell.copy_tree(kit.cell(cell.name))
+        replaced += 1
+    elif cell.child_cells() == 0 and layout.cell(cell.cell_index()).parent_cells() > 0:
+        abstract.add(cell.name)
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+layout.write(os.path.abspath(out))
+print(f"gds: {top.name} written to {out}, {replaced} cells from the kit's GDS")
+print(f"gds: cells left as LEF abstracts: {' '.join(sorted(abstract)) or 'none'}")
