@@ -14,3 +14,6 @@ top_place_lanes8,placement,80.7,0.0,,0.0895,,3348.3
 part_cts_lanes8,clock tree,2.6,0.0,6.5,,,6917
 part_groute_lanes8,global route,,,,9236,,
 part_groute_latent22_cdf34,global route,,,,4,,
+part_place_channels_wide,global placement,60.0,0.0,,0.0985,,6468
+top_place_channels_wide,placement,51.0,0.0,,0.0906,,3392.2
+part_cts_channels_wide,clock tree,37.2,0.0,6.8,,,
