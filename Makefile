@@ -404,7 +404,7 @@ $(FLAT_DIR)/estimate/%.spef $(FLAT_DIR)/estimate/%.v &: $(HASH_DIR)/%.odb.sha $(
 # $(call flat_run,SCRIPT,CORNER,LOG,SETTINGS) runs one session at one
 # corner. SETTINGS come last, so that they can replace the inputs.
 define flat_run
-	FLAT_CORNER=$(2) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+FLAT_CORNER=$(2) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	    FLAT_PART_SPEF=$(subst CORNER,$(2),$(FLAT_PART_WIRES)) FLAT_TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_WIRES)) \
 	    FLAT_PARASITICS=$(FLAT_PARASITICS) $(4) $(TIMING) $(1) > $(3) 2>&1
 endef
