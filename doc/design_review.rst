@@ -42,10 +42,10 @@ needs before it can run.
 |      | flop, and the last request runs again.   |          | outstanding at ``rst_n`` completes with  |                                  |                          |
 |      |                                          |          | ERROR.                                   |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
-| 1.4  | About 280 ps of each clock path lies     | high     | The nominal spread is budgeted at 70 ps  | insertion and skew check,        | planned (clock tree)     |
-|      | below the common trunk. The 5% derates   |          | (40 in a partition, 5 at the branches,   | nominal and derated at each      |                          |
-|      | add 28 ps, and a nominal spread of 90 ps |          | 25 between spine and partitions), with   | corner                           |                          |
-|      | becomes 118 ps.                          |          | 28 ps for the derates.                   |                                  |                          |
+| 1.4  | About 280 ps of each clock path lies     | high     | The nominal spread is budgeted at 70 ps  | insertion and skew check,        | partition alone: 17.5 ps |
+|      | below the common trunk. The 5% derates   |          | (40 in a partition, 5 at the branches,   | nominal and derated at each      | nominal, 48.9 ps derated |
+|      | add 28 ps, and a nominal spread of 90 ps |          | 25 between spine and partitions), with   | corner                           | at SS (commit f37268a);  |
+|      | becomes 118 ps.                          |          | 28 ps for the derates.                   |                                  | both levels planned      |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 1.5  | A scale clamped to signed 16 bits has    | medium   | Scales clamp to unsigned 16 bits. A      | model checks, +test=extremes     | passes (commit 5183e2c)  |
 |      | its leading one at bit 14 at most, and   |          | scale below 2 maps to 0, missing bits    |                                  |                          |
@@ -74,10 +74,10 @@ needs before it can run.
 |      | 0.144 um, every pin of the MY and R180   |          | X0 + W is 0.024 um modulo 0.048.         | routing with no off-grid access  |                          |
 |      | copies lands 24 nm off track.            |          |                                          |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
-| 1.10 | 3,030 clk flops and 40 hclk flops give   | medium   | ceil(n_clk/280) + ceil(n_hclk/280)       | floorplan and scan check, scan   | chains checked at        |
-|      | 11 chains by the total. One chain is     |          | chains at each level, 39 in a partition  | shift simulation                 | placement, shift         |
-|      | hclk only, so 10 chains carry 3,030      |          | and 15 + 1 in the spine.                 |                                  | simulation planned       |
-|      | flops at 303 each.                       |          |                                          |                                  | (routing)                |
+| 1.10 | 3,030 clk flops and 40 hclk flops give   | medium   | ceil(n_clk/280) + ceil(n_hclk/280)       | floorplan and scan check, scan   | passes on the placed     |
+|      | 11 chains by the total. One chain is     |          | chains at each level, 39 in a partition  | shift simulation                 | netlists, all 172 chains |
+|      | hclk only, so 10 chains carry 3,030      |          | and 15 + 1 in the spine.                 |                                  | (commit 07791d5)         |
+|      | flops at 303 each.                       |          |                                          |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 1.11 | Cells over the core less macros gives    | medium   | The specification defines utilization as | floorplan and scan check, seen   | 49.2% at placement,      |
 |      | 53%, while the sign-off figure, which    |          | placement density and reports both       | to fail on bad inputs, in CI and | planned (routing)        |
