@@ -239,6 +239,33 @@ top-early: $(TOP_DIR)/2_place.odb
 # What continuous integration runs for the top.
 ci-top: top-place top-early
 
+# ----------------------------------------------------------------------------
+# Top clock tree
+# ----------------------------------------------------------------------------
+# The tree is balanced against the partition's own insertion, which only the
+# views written behind the partition's clock tree carry. They have a folder
+# of their own, so that the placed views of continuous integration stay.
+TREE_VIEW_DB   := $(PART_DIR)/3_cts.odb
+TREE_VIEWS_DIR := $(TOP_DIR)/tree_views
+TREE_CORNERS   := SS FF
+TREE_VIEWS     := $(foreach corner,$(TREE_CORNERS),$(TREE_VIEWS_DIR)/epn_part_$(corner).lib)
+
+.PHONY: top-tree-views top-cts
+
+top-tree-views: $(TREE_VIEWS)
+top-cts:        $(TOP_DIR)/3_cts.odb
+
+$(TREE_VIEWS_DIR)/epn_part_%.lib: $(call stamp,$(TREE_VIEW_DB) constraints/epn_part.sdc flow/top/setup.tcl flow/top/part_views.tcl)
+	@mkdir -p $(TREE_VIEWS_DIR)
+	VIEWS_DIR=$(TREE_VIEWS_DIR) CORNER=$* PART_DB=$(TREE_VIEW_DB) PART_TREE_BUILT=1 $(LAYOUT) flow/top/part_views.tcl \
+	    > $(TREE_VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(TREE_VIEWS_DIR)/views_$*.log; exit 1; }
+
+$(TOP_DIR)/3_cts.odb: $(call stamp,$(TOP_DIR)/2_place.odb $(TREE_VIEWS) constraints/epn_top.sdc \
+        flow/top/setup.tcl flow/top/corners.tcl flow/top/cts.tcl $(ROUTE_HOOK))
+	TREE_VIEWS_DIR=$(TREE_VIEWS_DIR) LAYOUT_HOOK=$(ROUTE_HOOK) $(LAYOUT) flow/top/cts.tcl > $(TOP_DIR)/3_cts.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/3_cts.log; exit 1; }
+	@grep "^cts:" $(TOP_DIR)/3_cts.log
+
 # ============================================================================
 # Model, testbench and function checks
 # ============================================================================

@@ -17,3 +17,4 @@ part_groute_latent22_cdf34,global route,,,,4,,
 part_place_channels_wide,global placement,60.0,0.0,,0.0985,,6468
 top_place_channels_wide,placement,51.0,0.0,,0.0906,,3392.2
 part_cts_channels_wide,clock tree,37.2,0.0,6.8,,,
+top_cts_first,clock tree,-306.3,-52062.2,4.4,,,
