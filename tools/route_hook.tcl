@@ -1,5 +1,5 @@
 # ============================================================================
-# route_hook.tcl : laypnr end-of-run checks after placement
+# route_hook.tcl : laypnr routed repair and checks after placement
 # ============================================================================
 # The stages from the clock tree on source this file in place of
 # layout_hook.tcl, whose content stamps the floorplan and placement.
@@ -11,6 +11,28 @@
 # the flow reports hold at FF itself and stops on a miss.
 set route_allow {STA-1122 STA-1556}
 
+# The router holds no step for the window density rules of M5 and Pad
+# (DRT-9890), and --no-guess stops the stage on that message. Density is
+# left to fill at the top and is reported as unchecked for the partition.
+lappend route_allow DRT-9890
+
+# The kit's technology LEF has no antenna rules, so check_antennas reports
+# ANT-9700 and finds nothing. The antennas check stays listed for kits that
+# have rules.
+lappend route_allow ANT-9700
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+# One round, with its reroute held to five minutes, keeps the stage short.
+proc repair_routed {hold_margin rules} {
+    repair_routed_timing -rounds 1 -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] -route_args {-droute_time_limit 300}
+}
+
+# ----------------------------------------------------------------------------
+# End-of-run checks
+# ----------------------------------------------------------------------------
 switch -- $stage {
     cts     { check_run -allow $route_allow {placement power_grid clocked timed setup hold limits} }
     route   { check_run -allow $route_allow {placement power_grid routed route_violations antennas clocked timed setup hold limits} }
