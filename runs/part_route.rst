@@ -48,16 +48,11 @@ buffer spacing and sink clusters made the tree deeper, not shorter.
 2. Global route
 ===============
 
-The first global route on the current floorplan overflowed, and the stage
-stopped before detailed routing. The router's own diagnosis is shown below.
-
-.. code-block:: text
-
-   [WARNING GRT-9012] 19% of the die asks for more than detailed routing can fill,
-   up to 221% near (98.0, 45.6) um. With 36334 tracks over 115% and 9203 gcell
-   edges short of free tracks ...
-   [WARNING GRT-1285] 964 nets must cross the edge of the area from (85.5, 41.6)
-   to (98.6, 125.3) um, but at these settings the router counts 563 tracks across it
+The first global route, with a 12 um latent channel, overflowed, and the stage
+stopped before detailed routing. The router put the tightest place at
+(98.0, 45.6) um, with 9,203 gcell edges short of tracks, and counted 964
+nets that must cross the edge from (85.5, 41.6) to (98.6, 125.3) um against
+563 tracks. The log lines are kept with the tools.
 
 The area named is the 12 um latent channel. Both latent SRAMs face it with
 their pins (267 nets each), while the SRAMs block M1 to M4 and M5 runs
@@ -66,7 +61,7 @@ channel's south mouth, which has room for 563 tracks on M3 and M5. The
 layer adjustment cannot help, because the nets outnumber the tracks.
 
 Two floorplans were tried in a scratch folder, with the same netlist and
-the stage scripts unchanged. Widening the latent channel to 22 um (MAC gap
+the stage scripts unchanged. The last one is the floorplan of the flow. Widening the latent channel to 22 um (MAC gap
 from 20 to 10 um) moved the block to the CDF channel (1,326 nets against
 1,008 tracks). Taking the MAC and lookup gaps down to 2 um gives 22 um to
 the latent channel and 33.9 um to the CDF channel, and left 4 gcell edges
@@ -76,7 +71,7 @@ over capacity. The results of each trial are listed below.
 Floorplan                  Placed WNS   CTS WNS      Hold at FF   Overflowed
                            (ps)         (ps)         (ps)         edges
 =========================  ===========  ===========  ===========  ============
-Current (latent 12, CDF    +67.0        +2.6         +6.5         7,711
+Latent 12, CDF 21.9 um     +67.0        +2.6         +6.5         7,711
 21.9 um)
 Latent 22, MAC gap 10      +50.0        +27.1        +5.1         6,381
 Latent 22, CDF 33.9, MAC   +60.0        +37.2        +6.8         4
@@ -86,15 +81,120 @@ and lookup gaps 2
 The last trial also gave a shorter tree (474 buffers, register arrivals
 262 to 280 ps at SS). The cause was not examined.
 
-3. Not done
-===========
 
-The floorplan is not changed in the flow, because the channel widths are
-a floorplan decision and every later stage must be redone from it. No
-detailed route, fill, final DEF or GDS of the partition exists yet, so
-the sign-off timing run (slack, electrical, clocks) was not made. The
-route stage and the GDS merge are written but untested past global route.
-The GDS merge ran only on the clock-tree DEF (190 kit cells placed, both
-SRAMs left as LEF abstracts, because the kit ships no SRAM layout). The
-remaining 4 overflowed edges of the last trial lie at the southwest corner
-of the latent channel, near (68.4, 41.0) um.
+3. Detailed route
+=================
+
+3.1 Overflowed edges
+--------------------
+
+On the widened floorplan the global route still stopped with 4 gcell
+edges over capacity, each short of one track. All 4 lie at x = 141.36 um,
+in the last gcell column inside the west CDF macros, whose pins face east
+at x = 142.18 um. Their nets (``reg_wdata[5]``, ``reg_wdata[8]``,
+``_15334_`` and a repair buffer's net) run from the south pins to
+registers at (143 to 151, 96 to 113) um in the CDF channel. The channel's
+vertical tracks are full there, so the router climbs on M5 over the macro
+and then needs one M4 step east through the macro's M4 obstruction, an
+edge of zero capacity. Such a step can be taken by the detailed router one
+M5 track further east, outside the macro. The route stage therefore accepts
+a global route with up to 8 overflowed edges and stops above that, since
+more edges would mean a full channel rather than a pin edge.
+
+3.2 Pin edges of the SRAMs
+--------------------------
+
+With the overflow accepted, the detailed route on the old placement did
+not finish. After 7 rounds 1,232 markers were left and the count no longer
+fell. About 930 of them lay at the south mouth of the latent channel, from
+(70, 40) to (90, 45) um, at the corners where both latent macros' pin
+edges end, and about 230 in the CDF channel. The router reported more nets
+than tracks at each place. The SRAMs carry a pin on nearly every second M4
+track of their pin edge, and the placer had filled the 1 um keep-out's
+border and the channels to about 60%, so the pin stubs, their vias and the
+cells' own pins competed for the same tracks.
+
+Placement now keeps a strip of 4 um free in front of each weight and latent
+pin edge, and 4 um below each macro's south corner, during global
+placement only. The strips are removed before legalization, because the
+placement check takes the taps under a blockage as an error, and a kept
+density blockage made the legalizer move cells by up to 128 um. Other
+forms were judged on the router's estimate of a first detailed route, in
+a scratch folder. The CDF edges get no strip,
+because it drove cells into the CDF channel's trunk. Holding both channels
+to 30% density pushed the cells to the CDF mouth (403 edges over), and
+holding the latent channel alone moved the crowding into the CDF channel.
+The estimates of each form are listed below.
+
+=========================  ==========  =========  ========  ======  =======
+Placement                  Markers     Latent     CDF       Weight  Edges
+                           (estimate)  channel    channel           over
+=========================  ==========  =========  ========  ======  =======
+Free (as before)           33,870      8,582      20,699    3,096   4
+Strips on all pin edges    34,139      2,265      28,136    1,977   6
+Latent channel at 30%      73,219      5,102      56,307    6,256   8
+Strips on weight and       21,320      1,719      16,243    1,278   4
+latent edges
+=========================  ==========  =========  ========  ======  =======
+
+The strips on all pin edges were also routed in detail and still held
+9,070 markers after 6 rounds, where the free placement held 2,636, so that
+run was stopped.
+
+3.3 Route results
+-----------------
+
+With the strips on the weight and latent edges, the detailed router
+stopped after 12 rounds with 41 markers in the CDF channel, from (147, 59)
+to (176, 64) um, beside the pin edge of the east CDF column (x = 176.1 um).
+A further call on the same wires ended at 37 in an earlier run and was
+taken out of the stage. Two more markers sit on ``rd_out[0]`` of the north
+CDF macros, whose pin lies 0.05 um above the abutment with the south
+macro, so the router can reach it only through that macro's obstruction.
+The nets of the overflowed edges were routed on M5 tracks just east of the
+west CDF column (net193 at x = 142.5 to 143.2 um), as expected.
+
+Hold at FF read -6.1 ps on the second global route, after the repair had
+left +6.8 ps. The repair on extracted wires that should follow stopped the
+earlier run, because extraction refuses nets that touch each other, so the
+stage now runs it only on a route without markers. The fill then stopped
+the last run, since it was given RVT fillers only and the rows also hold
+SLVT cells. Fillers of all three flavours are now listed, and a fill of
+the saved route database with them placed 211,282 fillers and passed the
+placement check, in a scratch session. The results before and after the
+change are listed below.
+
+======================================  ==================  ==================
+Figure                                  Free placement      Pin-edge strips
+======================================  ==================  ==================
+Setup at SS after placement             +60.0 ps            +58.1 ps
+Setup at SS after the tree              +37.2 ps            +3.4 ps
+Hold at FF after the tree               +6.8 ps             +5.0 ps
+Edges over capacity, first global route 4                   4
+Setup at SS, first global route         -50.6 ps            -69.6 ps
+Setup at SS, repaired global route      +25.3 ps            +2.6 ps
+Hold at FF, repaired global route       +0.4 ps             -6.1 ps
+Router markers left                     1,232 (7 rounds)    41 (12 rounds)
+Edges over capacity before the router   2                   4
+Signal and clock wire                   491,158 um          478,583 um
+======================================  ==================  ==================
+
+The setup slack after the tree fell from +37.2 to +3.4 ps with the new
+placement. The worst path was not examined.
+
+4. Not checked
+==============
+
+The route is not closed, so the stage wrote ``4_route.odb`` and
+``4_route.def`` with 41 markers and no ``final.odb``, ``final.def``,
+``final.v`` or GDS. The sign-off run of slack, electrical, clocks,
+placement and routing was therefore not made, and ``make part-gds`` was
+not run. The repair on extracted wires has never run. The window density
+rules of M5 are held by no step of the router and stay unchecked, and the
+kit has no antenna rules. The equivalence, floorplan and scan checks and
+the early sign-off were not run again on the new placement.
+
+The markers left point at the CDF channel. The next step is a pin-edge
+strip on the east CDF column alone, or a small gap between the stacked CDF
+macros so that ``rd_out[0]`` can be reached. The latter moves macros and
+is a floorplan decision.

@@ -18,3 +18,9 @@ part_place_channels_wide,global placement,60.0,0.0,,0.0985,,6468
 top_place_channels_wide,placement,51.0,0.0,,0.0906,,3392.2
 part_cts_channels_wide,clock tree,37.2,0.0,6.8,,,
 top_cts_first,clock tree,-306.3,-52062.2,4.4,,,
+part_groute_free_placement,global route,-50.6,-341.7,-9.9,4,,
+part_droute_free_placement,detailed route,25.3,0.0,0.4,2,1232,
+part_place_pin_strips,global placement,58.1,0.0,,0.0995,,6255
+part_cts_pin_strips,clock tree,3.4,0.0,5.0,,,6782
+part_groute_pin_strips,global route,-69.6,-311.6,-15.4,4,,
+part_route_pin_strips,detailed route,2.6,0.0,-6.1,4,41,

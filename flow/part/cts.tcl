@@ -51,6 +51,11 @@ set hold_margin 5
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers on the CDF write data, which reach all four CDF macros, can
+# end just over the slew limit (320.5 against 320 ps), so the limits are
+# repaired once more behind them.
+repair_design
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

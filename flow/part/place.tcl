@@ -16,6 +16,41 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# SRAM pin edges
+# ----------------------------------------------------------------------------
+# Every SRAM has its pins on one edge, on nearly every second M4 track, and
+# each pin needs an M4 stub and a via clear of the macro. With cells up to
+# the 1 um keep-out, the router met more nets than tracks at the latent
+# channel's mouth and could not finish. Global placement therefore keeps a
+# wider strip free in front of the weight and latent pin edges, and as far
+# again below each macro's south corner, where the pin nets turn into the
+# mouth. The CDF edges get no strip, because it pushed cells into the CDF
+# channel's trunk, which the 1,326 pin nets already fill.
+set pin_clearance   4.0
+set cleared_macros  {*weight_memory* *latent_buffer*}
+
+set pin_blockages {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set cleared 0
+    foreach pattern $cleared_macros {
+        if {[string match $pattern [$inst getName]]} { set cleared 1 }
+    }
+    if {!$cleared} continue
+    set box [$inst getBBox]
+    switch -- [$inst getOrient] {
+        R0      { set edge [$box xMin]; set side -1 }
+        MY      { set edge [$box xMax]; set side  1 }
+        default { error "place: [$inst getName] has no known pin edge in [$inst getOrient]" }
+    }
+    set x0 [expr {$edge / double($dbu)}]
+    set x1 [expr {$x0 + $side * $pin_clearance}]
+    lappend pin_blockages [create_blockage -region [list [expr {min($x0, $x1)}] [expr {[$box yMin] / double($dbu) - $pin_clearance}] \
+        [expr {max($x0, $x1)}] [expr {[$box yMax] / double($dbu)}]]]
+}
+puts [format "place: %d SRAM pin edges kept %.1f um clear" [llength $pin_blockages] $pin_clearance]
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 # Nets on late paths weigh up to twice the default, over a fifth of the
@@ -25,6 +60,10 @@ set place_density 0.60
 
 global_placement -timing_driven -density $place_density \
     -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20
+
+# The strips hold taps, which check_placement would flag under a blockage,
+# so they are taken away again once the cells are spread.
+foreach blockage $pin_blockages { odb::dbBlockage_destroy $blockage }
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -25,11 +25,34 @@ proc report_slack {step} {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Without -allow_congestion an overflow stops the stage here, ahead of the
-# detailed route, with the congestion report written.
+# A few overflowed edges are left to the detailed router. They lie on the
+# pin edge of the west CDF macros, where a net that climbs on M5 over the
+# macro has to turn east on M4 through the macro's own M4 obstruction, an
+# edge of zero capacity. The detailed router drops such a net one M5 track
+# further east, outside the macro. More edges than the limit still stop
+# the stage, because that is a crowded channel and not a pin edge.
 set congestion_report $part_dir/4_route_congestion.rpt
+set overflow_limit    8
 
-global_route -congestion_report_file $congestion_report
+proc route_globally {step} {
+    global congestion_report overflow_limit
+    file delete -force $congestion_report
+    global_route -allow_congestion -congestion_report_file $congestion_report
+    set edges 0
+    if {[file exists $congestion_report]} {
+        set source [open $congestion_report]
+        foreach line [split [read $source] \n] {
+            if {[string match "violation type:*" $line]} { incr edges }
+        }
+        close $source
+    }
+    puts "route: $step overflow on $edges gcell edges"
+    if {$edges > $overflow_limit} {
+        error "route: $edges gcell edges over capacity after $step, more than $overflow_limit"
+    }
+}
+
+route_globally "global route"
 estimate_parasitics -global_routing
 report_slack "global route"
 
@@ -43,7 +66,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
-global_route -congestion_report_file $congestion_report
+route_globally "repair"
 estimate_parasitics -global_routing
 report_slack "repaired"
 
@@ -54,7 +77,33 @@ report_slack "repaired"
 # level owns M6 and above over the partition.
 set drc_report $part_dir/4_route_drc.rpt
 
+proc drc_count {report} {
+    set count 0
+    if {[file exists $report]} {
+        set source [open $report]
+        foreach line [split [read $source] \n] {
+            if {[string match violation* [string trim $line]]} { incr count }
+        }
+        close $source
+    }
+    return $count
+}
+
 detailed_route -top_routing_layer M5 -output_drc $drc_report -verbose 1
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+# Hold at FF fell from +6.8 to -6.1 ps between the repair and the second
+# global route, so hold is repaired once more on extracted wires. The hook
+# supplies this step, and the last call of the router mends what the
+# repair's reroute left. Extraction refuses nets that touch another net,
+# so the repair runs only on a route without markers.
+if {[drc_count $drc_report] == 0} {
+    repair_routed $hold_margin $platform/rcx_patterns.rules
+    detailed_route -top_routing_layer M5 -output_drc $drc_report -verbose 1
+}
+
 set antenna_count [check_antennas -report_file $part_dir/4_route_antenna.rpt]
 set wiring_faults [check_wiring]
 
@@ -63,8 +112,14 @@ save_stage 4_route
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Plain fillers only, to leave the routed M1 and M2 untouched.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only, to leave the routed M1 and M2 untouched. Each
+# threshold flavour needs its own, because a gap between LVT or SLVT cells
+# takes a filler of the same implant.
+set fillers {}
+foreach vt $vt_flavors {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -73,7 +128,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Written before extraction, which drops the router's patches.
 save_stage final
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $part_dir/final.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $part_dir/final.v
 
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
@@ -89,14 +144,7 @@ report_design_area
 # ----------------------------------------------------------------------------
 # Route results
 # ----------------------------------------------------------------------------
-set drc_count 0
-if {[file exists $drc_report]} {
-    set source [open $drc_report]
-    foreach line [split [read $source] \n] {
-        if {[string match violation* [string trim $line]]} { incr drc_count }
-    }
-    close $source
-}
+set drc_count [drc_count $drc_report]
 
 set wire_length 0
 foreach net [$block getNets] {
