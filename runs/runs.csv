@@ -24,3 +24,4 @@ part_place_pin_strips,global placement,58.1,0.0,,0.0995,,6255
 part_cts_pin_strips,clock tree,3.4,0.0,5.0,,,6782
 part_groute_pin_strips,global route,-69.6,-311.6,-15.4,4,,
 part_route_pin_strips,detailed route,2.6,0.0,-6.1,4,41,
+top_place_pin_strips,placement,84.4,0.0,,,,3366.4
