@@ -483,24 +483,24 @@ spine band takes the rest. The sizes are listed below.
 =====================  ==========  ==========
 Item                   x (um)      y (um)
 =====================  ==========  ==========
-Margin                 7.776       7.560
-Partition              209.400     125.280
-Channel or spine band  10.056      30.780
-Partition              209.400     125.280
-Margin                 7.776       7.560
-Die                    444.408     296.460
+Margin                 7.776       10.800
+Partition              214.152     125.280
+Channel or spine band  10.056      30.240
+Partition              214.152     125.280
+Margin                 7.776       10.800
+Die                    453.912     302.400
 =====================  ==========  ==========
 
-The aspect ratio is 1.499. The instances are placed as follows, with the origin
+The aspect ratio is 1.501. The instances are placed as follows, with the origin
 at the lower left corner of each placed copy.
 
 =========  ========  ===========  =========  =======
 Instance   Quadrant  Orientation  x (um)     y (um)
 =========  ========  ===========  =========  =======
-u_part0    NW        R0           7.776      163.620
-u_part1    NE        MY           227.232    163.620
-u_part2    SW        MX           7.776      7.560
-u_part3    SE        R180         227.232    7.560
+u_part0    NW        R0           7.776      166.320
+u_part1    NE        MY           231.984    166.320
+u_part2    SW        MX           7.776      10.800
+u_part3    SE        R180         231.984    10.800
 =========  ========  ===========  =========  =======
 
 The hyperprior port, the AHB-Lite port, the resets and the test ports are on
@@ -528,25 +528,29 @@ All macros are flush with the far (north) edge of the core, and the west macro
 of each pair is mirrored so that its pins face the channel. The macros block
 M1 to M4, so every pin net of a pair leaves through the south mouth of its
 channel. The latent channel is 22 um wide for its 534 nets and the CDF
-channel 33.9 um for its 1,326, and the gaps between the groups are 2 um. With
-narrower channels (12 and 21.9 um) global routing overflowed at those mouths.
+channel 33.9 um for its 1,326, the weight channel 20.752 um, and the gaps
+between the groups are 2 um. With narrower latent and CDF channels (12 and
+21.9 um) global routing overflowed at those mouths, and with a 16 um weight
+channel the router left markers at its mouth. The two macros of each CDF
+column stand 2.16 um apart, so that the lowest pin of the north macro
+(``rd_out[0]``, 0.05 um above its edge) can be reached.
 The origins are listed below.
 
 =========================================  ===========  ========  =======
 Macro                                      Orientation  x (um)    y (um)
 =========================================  ===========  ========  =======
 ``u_compute.u_weight_memory.macro[0]``     MY           0.054     41.280
-``u_compute.u_weight_memory.macro[1]``     R0           32.774    41.280
-``u_compute.u_latent_buffer.macro[0]``     MY           51.494    41.280
-``u_compute.u_latent_buffer.macro[1]``     R0           90.214    41.280
-``u_lookup.u_symbol.u_cdf0``               MY           108.934   31.680
-``u_lookup.u_symbol.u_cdf1``               MY           108.934   78.480
-``u_lookup.u_symbol.u_cdf2``               R0           176.108   31.680
-``u_lookup.u_symbol.u_cdf3``               R0           176.108   78.480
+``u_compute.u_weight_memory.macro[1]``     R0           37.526    41.280
+``u_compute.u_latent_buffer.macro[0]``     MY           56.246    41.280
+``u_compute.u_latent_buffer.macro[1]``     R0           94.966    41.280
+``u_lookup.u_symbol.u_cdf0``               MY           113.686   29.520
+``u_lookup.u_symbol.u_cdf1``               MY           113.686   78.480
+``u_lookup.u_symbol.u_cdf2``               R0           180.860   29.520
+``u_lookup.u_symbol.u_cdf3``               R0           180.860   78.480
 =========================================  ===========  ========  =======
 
-The outline is 209.400 x 125.280 um. Its core runs from (0.054, 1.080) to
-(209.358, 125.280) um. It is flush with the far edge and inset by 0.054 um on
+The outline is 214.152 x 125.280 um. Its core runs from (0.054, 1.080) to
+(214.110, 125.280) um. It is flush with the far edge and inset by 0.054 um on
 the outer edge, 0.042 um on the inner edge and 1.080 um (four rows) on the
 spine edge, where the pins are, which puts the core edges on the 0.054 um site
 grid.
@@ -560,7 +564,10 @@ height H gives a die of 2W + 26 by 2H + 46 um, and a 3:2 die needs W = 1.5H +
 21.5 um. H = 125.280 um is the smallest multiple of 4.32 um (section 8.3) whose
 outline holds the core below. W = 209.400 um is the nearest width that is 0.024
 um modulo 0.048 (section 8.3). The keep-outs are counted inside the core and
-merged where macros abut.
+merged where macros abut. That width routed with markers left at the mouth of
+the 16 um weight channel, so W was raised by 4.752 um (eleven steps of the
+0.432 um grid of section 8.3), all given to the weight channel, to 214.152 um.
+The die then grows to 453.912 x 302.400 um at the same aspect ratio.
 
 ==========================================  ============
 Item                                        Area (um2)
@@ -570,7 +577,7 @@ Item                                        Area (um2)
 Keep-outs inside the core                   1,012.2
 Standard cells, 6,900 um2 at 53%            13,018.9
 Required core                               25,873.4
-Core 209.304 x 124.200 um                   25,995.6
+Core 209.304 x 124.200 um (first outline)   25,995.6
 ==========================================  ============
 
 The outline is derived again from the layout at RTL freeze.
@@ -587,7 +594,7 @@ the macros with the cells and is reported beside it, about 70% at placement.
 
 Every partition signal pin lies on the spine edge on M5, at two tracks' pitch
 (0.096 um). From the inner end the pins run in the order below, 1,273 of them
-from x = 208.380 um down to 86.268 um.
+from x = 213.132 um down to 91.020 um.
 
 ==============================  ======
 Group                           Pins
@@ -612,10 +619,10 @@ least common multiple (125.280 um = 29 x 4.32 um).
 M5 tracks lie at 0.012 + 0.048k um. A pin at x in the master lands at X0 + x in
 an R0 or MX copy, which is on track when X0 is a multiple of 0.048 um, and at
 X0 + W - x in an MY or R180 copy, which is on track only when X0 + W is 0.024
-um modulo 0.048. The width W = 209.400 um is 0.024 um modulo 0.048, and any
+um modulo 0.048. The width W = 214.152 um is 0.024 um modulo 0.048, and any
 copy whose origin is a multiple of 0.048 um in x is therefore on track. The
-origins of section 8.1 are 18 and 526 times 0.432 um in x, which also puts them
-on the 0.054 um site grid, and 14 and 303 row pairs in y.
+origins of section 8.1 are 18 and 537 times 0.432 um in x, which also puts them
+on the 0.054 um site grid, and 20 and 308 row pairs in y.
 
 8.4 Routing layers
 ------------------

@@ -182,19 +182,71 @@ Signal and clock wire                   491,158 um          478,583 um
 The setup slack after the tree fell from +37.2 to +3.4 ps with the new
 placement. The worst path was not examined.
 
-4. Not checked
+4. Second floorplan
+===================
+
+The markers of section 3.3 lay beside the CDF pin edges, and two of them on
+``rd_out[0]`` of the north CDF macros, which can be reached only through the
+south macro's obstruction while the two abut. Four changes were tried, each
+from the floorplan on in a scratch folder with the netlist of section 3 and
+the stage scripts of this record, except the last, which worked on the
+routed database of section 3.3. Their results are listed below.
+
+==========================  =========  =========  ==========  =============================
+Change                      CTS WNS    Repaired   Markers     Where the markers lay
+                            (ps)       WNS (ps)   left
+==========================  =========  =========  ==========  =============================
+A: CDF macros 2.16 um       +27.7      +27.7      2,653 after north CDF pin edges, (142 to
+apart                                             6 rounds    146, 88 to 91) um and (172.8,
+                                                              89.5) um
+B: A and a 4 um pin strip   +33.9      +18.4      151 after   mouth of the 16 um weight
+on the east CDF column                            10 rounds   channel, (15 to 35, 35 to 45) um
+C: wires of the 447 short   not run    not run    1,194       spread over the CDF channel
+nets near the 41 markers
+destroyed and routed again
+D: B and the weight channel +30.4      +6.5       0 after     none
+widened by 4.752 um to                            12 rounds
+20.752 um (outline 214.152
+x 125.280 um)
+==========================  =========  =========  ==========  =============================
+
+In B, a second call of the router on the 151 markers went from 104 to 815
+and then 773 markers before it was stopped, so such a call stays out of the
+stage. The router's own analysis in A named more nets than tracks at each
+marker, and each change moved the crowding to the next tightest mouth. The
+16 um weight channel carried as many pin nets as the 22 um latent channel,
+so D gives it the width of the latent channel less a little. The width is
+raised in steps of the top's 0.432 um placement grid, so that the copies stay
+on track, and the top grows with it (Coppermine-EPN Specification, section
+8). Change D became the flow.
+
+5. Route results
+================
+
+The flow rebuilt from the floorplan with change D (``make part-route``)
+repeats the results of D exactly. The repair on extracted wires first ran
+one round and left 13 pins over the slew limit, on the scan enable tree
+(worst ``u_compute.host_addr[3]``, 18% over), so the stage stopped at its
+limits check. It now runs up to three rounds, and the second round ended
+with no pin over a limit. The figures of that run are listed below.
+
+======================================  ====================
+Figure                                  Value
+======================================  ====================
+Edges over capacity, global route       0
+Setup at SS, first global route         -71.0 ps
+Setup / hold, repaired global route     +6.5 / +4.2 ps
+Router markers left                     0
+Setup at SS, extracted                  +5.0 ps
+Hold at FF, extracted                   +7.0 ps
+Pins over a limit after repair          0
+Signal and clock wire                   504,123 um
+Design area (SRAMs included)            19,122 um2 (72%)
+======================================  ====================
+
+6. Not checked
 ==============
 
-The route is not closed, so the stage wrote ``4_route.odb`` and
-``4_route.def`` with 41 markers and no ``final.odb``, ``final.def``,
-``final.v`` or GDS. The sign-off run of slack, electrical, clocks,
-placement and routing was therefore not made, and ``make part-gds`` was
-not run. The repair on extracted wires has never run. The window density
-rules of M5 are held by no step of the router and stay unchecked, and the
-kit has no antenna rules. The equivalence, floorplan and scan checks and
-the early sign-off were not run again on the new placement.
-
-The markers left point at the CDF channel. The next step is a pin-edge
-strip on the east CDF column alone, or a small gap between the stacked CDF
-macros so that ``rd_out[0]`` can be reached. The latter moves macros and
-is a floorplan decision.
+The window density rules of M5 are held by no step of the router and stay
+unchecked here, and the kit has no antenna rules. The sign-off runs of this
+database are recorded in the run record Partition Sign-off.

@@ -47,6 +47,13 @@ model = ["tb/models/fakeram7_64x256.v"]
 [sim]
 models = ["tb/models/ICGx1_ASAP7_75t_R.v"]
 
+# The partition keeps test_mode in its interface (Coppermine-EPN Interface
+# Specification, section 6), but has no reset synchronizer for it to bypass.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode has no user inside the partition, which has no reset synchronizer"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

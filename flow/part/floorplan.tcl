@@ -24,11 +24,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # height is a multiple of both 0.54 um (two rows) and 0.048 um, so SRAMs
 # flush with the north edge keep their M4 pins on track. The core edges lie
 # on the 0.054 um site grid.
-set die_width     209.400
+set die_width     214.152
 set die_height    125.280
 set core_left       0.054
 set core_bottom     1.080
-set core_right    209.358
+set core_right    214.110
 set core_top      125.280
 
 initialize_floorplan -site asap7sc7p5t \
@@ -41,16 +41,20 @@ set_routing_layers -signal M2-M5
 # SRAM placement
 # ----------------------------------------------------------------------------
 # From west to east: the weight pair, the latent pair and the 2 x 2 CDF
-# block, all flush with the north edge. Each pair turns its pin edges towards
+# block, all flush with the north edge. The weight channel is 20.752 um,
+# since at 16 um the router left markers at its mouth, and the stacked CDF
+# macros stand 2.16 um apart, so that the north macro's lowest pin
+# (rd_out[0], 0.05 um above its edge) can be reached. Each pair turns its pin edges towards
 # its own channel, so the west macro of a pair is mirrored (MY). Every pin
 # net of a pair leaves through the south mouth of its channel, because the
 # SRAMs block M1 to M4: 22 um carries the latent pair's 534 nets and 33.9 um
 # the CDF block's 1,326, so the gaps between the groups are kept small.
 set sram_halo        1.0
-set weight_channel  16.0
+set weight_channel  20.752
 set mac_gap          2.0
 set latent_channel  22.0
 set lookup_gap       2.0
+set cdf_gap          2.160
 
 set narrow_master   fakeram_256x128
 set wide_master     fakeram7_64x256
@@ -96,7 +100,7 @@ set x [expr {$x + $narrow_width + $lookup_gap}]
 # the even macro of each column at the south.
 set east_x    [expr {$core_right - $wide_width}]
 set column_x  [list $x $x $east_x $east_x]
-set column_y  [list [expr {$core_top - 2 * $wide_height}] [expr {$core_top - $wide_height}]]
+set column_y  [list [expr {$core_top - 2 * $wide_height - $cdf_gap}] [expr {$core_top - $wide_height}]]
 set column_y  [concat $column_y $column_y]
 set column_or {MY MY R0 R0}
 foreach name $cdf_srams cx $column_x cy $column_y orient $column_or {
@@ -126,7 +130,7 @@ foreach inst [$block getInsts] {
 # starting at the inner (east) end in this order of groups. Inside a group
 # the ports follow in dictionary order of name and bit.
 set pin_groups {clk rst_n slot_* res_* gout_* gin_* reg_* hyp_* lat_* scan_en test_mode scan_in* scan_out*}
-set pin_first_x 208.380
+set pin_first_x 213.132
 set pin_pitch   0.096
 set pin_size    {0.024 0.288}
 

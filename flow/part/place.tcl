@@ -22,12 +22,13 @@ set dbu   [$block getDbUnitsPerMicron]
 # each pin needs an M4 stub and a via clear of the macro. With cells up to
 # the 1 um keep-out, the router met more nets than tracks at the latent
 # channel's mouth and could not finish. Global placement therefore keeps a
-# wider strip free in front of the weight and latent pin edges, and as far
-# again below each macro's south corner, where the pin nets turn into the
-# mouth. The CDF edges get no strip, because it pushed cells into the CDF
-# channel's trunk, which the 1,326 pin nets already fill.
+# wider strip free in front of the weight and latent pin edges and the east
+# CDF column, and as far again below each macro's south corner, where the
+# pin nets turn into the mouth. The west CDF column gets no strip, because
+# strips on both columns pushed cells into the CDF channel's trunk, which
+# the 1,326 pin nets already fill.
 set pin_clearance   4.0
-set cleared_macros  {*weight_memory* *latent_buffer*}
+set cleared_macros  {*weight_memory* *latent_buffer* *u_cdf2* *u_cdf3*}
 
 set pin_blockages {}
 foreach inst [$block getInsts] {
@@ -49,6 +50,16 @@ foreach inst [$block getInsts] {
         [expr {max($x0, $x1)}] [expr {[$box yMax] / double($dbu)}]]]
 }
 puts [format "place: %d SRAM pin edges kept %.1f um clear" [llength $pin_blockages] $pin_clearance]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port that switches gets a buffer of its own. buffer_ports leaves out
+# the ports under case analysis, so scan_en gets its buffer by hand.
+# test_mode has no load in the partition.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$block findBTerm scan_en] getNet] \
+    -buffer_name scan_en_port_buffer -net_name scan_en_port_net
 
 # ----------------------------------------------------------------------------
 # Global placement

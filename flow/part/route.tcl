@@ -59,9 +59,12 @@ report_slack "global route"
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-set hold_margin 5
+# Setup is repaired 10 ps past zero, since sign-off read an input path
+# 10 ps worse than this stage's extraction did.
+set setup_margin 10
+set hold_margin   5
 
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -100,7 +103,7 @@ detailed_route -top_routing_layer M5 -output_drc $drc_report -verbose 1
 # repair's reroute left. Extraction refuses nets that touch another net,
 # so the repair runs only on a route without markers.
 if {[drc_count $drc_report] == 0} {
-    repair_routed $hold_margin $platform/rcx_patterns.rules
+    repair_routed $setup_margin $hold_margin $platform/rcx_patterns.rules
     detailed_route -top_routing_layer M5 -output_drc $drc_report -verbose 1
 }
 
@@ -133,7 +136,8 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $part_dir/fina
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
+write_spef $part_dir/final.spef
 report_slack "extracted"
 report_clock_latency -scenes SS -digits 1
 report_clock_skew -scenes SS -digits 1
