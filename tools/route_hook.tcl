@@ -24,10 +24,19 @@ lappend route_allow ANT-9700
 # ----------------------------------------------------------------------------
 # Repair on routed wires
 # ----------------------------------------------------------------------------
-# One round, with its reroute held to five minutes, keeps the stage short.
-proc repair_routed {hold_margin rules} {
-    repair_routed_timing -rounds 1 -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules] -route_args {-droute_time_limit 300}
+# Three rounds, each reroute held to five minutes. Every net is extracted
+# exactly: the selective default priced the scan enable tree roughly, and
+# sign-off then found 138 of its pins over the slew limit at SS that the
+# repair had passed. Slew is repaired with a 20% margin for the same reason.
+proc repair_routed {setup_margin hold_margin rules} {
+    repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules -exact] -design_args {-slew_margin 20} \
+        -route_args {-droute_time_limit 300}
+}
+
+# Extraction for the stage's own reports and the parasitics it writes.
+proc extract_for_timing {rules} {
+    extract_parasitics -for_timing -exact -ext_model_file $rules
 }
 
 # ----------------------------------------------------------------------------
