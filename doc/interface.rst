@@ -47,12 +47,18 @@ Port                  Width  Dir  Edge    Clock   External
 ``scan_en``           1      in   west    both    2.0 ns
 ``test_mode``         1      in   west    static
 ``scan_in``           172    in   west    both    2.0 ns
+                                  east
 ``scan_out``          172    out  west    both    2.0 ns
+                                  east
 ====================  =====  ===  ======  ======  ========
 
 The scan ports are timed in shift mode against the 5.0 ns clocks, and
 ``scan_en`` and ``test_mode`` are held low in function mode. The chains are
-numbered as given in the Coppermine-EPN Specification, section 11. Lane k uses
+numbered as given in the Coppermine-EPN Specification, section 11. Chains 0 to
+54 and 94 to 132 (the spine, ``u_part0`` and ``u_part2``) are on the west
+edge, chains 55 to 93 (``u_part1``) on the north part of the east edge and
+chains 133 to 171 (``u_part3``) on its south part, each beside its
+partition's own scan pins. Lane k uses
 bit k of the four lane control ports, ``rans_slot[16k+15:16k]`` and
 ``rans_res[38k+37:38k]``, and serves partition k.
 

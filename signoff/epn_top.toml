@@ -28,9 +28,9 @@ model = ["tb/models/fakeram7_64x256.v"]
 
 [[macro]]
 name   = "epn_part"
-lef    = "build/top_views/epn_part.lef"
+lef    = "build/part_views/epn_part.lef"
 gds    = "build/part/final.gds"
-lib    = { slow = "build/top_views/epn_part_SS.lib", typical = "build/top_views/epn_part_TT.lib", fast = "build/top_views/epn_part_FF.lib" }
+lib    = { slow = "build/part_views/epn_part_SS.lib", typical = "build/part_views/epn_part_TT.lib", fast = "build/part_views/epn_part_FF.lib" }
 report = "build/signoff/epn_part/report.json"
 
 # Scan ports carry no functional data, so in func mode they get a small
@@ -42,7 +42,15 @@ input_ns  = [0.0, 0.0943]
 output_ns = [0.0, 0.0943]
 
 [sim]
-models = ["tb/models/ICGx1_ASAP7_75t_R.v"]
+models = ["tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/ICGx3_ASAP7_75t_SL.v"]
+
+# AHB-Lite signals that the slave does not need: it serves single transfers
+# of any burst type, ignores the protection attributes and treats SEQ as
+# NONSEQ (Coppermine-EPN Interface Specification, section 3.1).
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave ignores HBURST and HPROT and decodes HTRANS[1] alone"
 
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -171,6 +171,7 @@ tapcell -distance 25 \
     -halo_width_x $part_halo \
     -halo_width_y $part_halo
 
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -184,12 +185,34 @@ set corner_keep   8.0
 set beat_low    [expr {$centre_y - $beat_span / 2}]
 set beat_high   [expr {$centre_y + $beat_span / 2}]
 
+# The chains of u_part1 and u_part3 leave on the east edge, beside their
+# own scan pins at the partitions' outer ends. From the west edge they took
+# 800 ps of wire.
+proc chain_ports {first count} {
+    set names {}
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+        lappend names [format {scan_in\[%d\]} $chain] [format {scan_out\[%d\]} $chain]
+    }
+    return $names
+}
+set spine_chains 16
+set part_chains  39
+set east_north_scan [chain_ports [expr {$spine_chains + $part_chains}]     $part_chains]
+set east_south_scan [chain_ports [expr {$spine_chains + 3 * $part_chains}] $part_chains]
+set west_scan {}
+foreach first [list 0 $spine_chains [expr {$spine_chains + 2 * $part_chains}]] \
+        count [list $spine_chains $part_chains $part_chains] {
+    set west_scan [concat $west_scan [chain_ports $first $count]]
+}
+
 set west_groups [list \
-    test  {scan_en test_mode rst_n scan_in* scan_out*}  $corner_keep                      [expr {$beat_low - $group_gap}] \
+    test  [concat scan_en test_mode rst_n $west_scan]   $corner_keep                      [expr {$beat_low - $group_gap}] \
     hyp   {hyp_*}                                       $beat_low                         $beat_high \
     ahb   {hclk hresetn ahb_*}                          [expr {$beat_high + $group_gap}]  [expr {$die_height - $corner_keep}]]
 set east_groups [list \
-    lat   {lat_*}                                       $beat_low                         $beat_high]
+    scan_north $east_north_scan                         [expr {$beat_high + $group_gap}]  [expr {$die_height - $corner_keep}] \
+    lat   {lat_*}                                       $beat_low                         $beat_high \
+    scan_south $east_south_scan                         $corner_keep                      [expr {$beat_low - $group_gap}]]
 
 set lane_width 22.0
 set lane_gap    1.0

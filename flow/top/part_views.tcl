@@ -39,7 +39,13 @@ read_sdc $views_dir/epn_part_$corner.sdc
 source $platform/setRC.tcl
 if {$tree_built} { set_propagated_clock [all_clocks] }
 
-estimate_parasitics -placement
+# A routed database brings its extracted wires, an earlier one the
+# placement estimate.
+if {[info exists ::env(PART_SPEF)] && $::env(PART_SPEF) ne ""} {
+    read_spef $::env(PART_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Views

@@ -40,6 +40,16 @@ source flow/top/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+# The guides have done their work once the cells are spread. The legalizer
+# treats every region as a fence, so with the guides kept, the repair
+# buffers of later stages could not enter the spine band and piled up in the
+# channels between the partitions, where global routing overflowed.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -68,3 +68,24 @@ proc save_stage {name} {
     write_db  $top_dir/$name.odb
     write_def $top_dir/$name.def
 }
+
+# ----------------------------------------------------------------------------
+# Unconstrained endpoints
+# ----------------------------------------------------------------------------
+# Every unconstrained endpoint must be an input port that drives nothing
+# (the AHB inputs that the slave ignores). Any other stops the stage.
+proc check_untimed_ends {} {
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+    set unloaded {}
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match -nocase *unconstrained* $name]} continue
+        set port [get_ports -quiet $name]
+        if {[llength $port] != 1 || [get_property $port direction] ne "input" ||
+            [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] > 0} {
+            error "unconstrained endpoint $name"
+        }
+        lappend unloaded $name
+    }
+    puts "setup: [llength $unloaded] unloaded input ports are the only unconstrained endpoints"
+}
