@@ -242,12 +242,15 @@ ci-top: top-place top-early
 # ----------------------------------------------------------------------------
 # Top clock tree
 # ----------------------------------------------------------------------------
-# The tree is balanced against the partition's own insertion, which only the
-# views written behind the partition's clock tree carry. They have a folder
-# of their own, so that the placed views of continuous integration stay.
-TREE_VIEW_DB   := $(PART_DIR)/3_cts.odb
-TREE_VIEWS_DIR := $(TOP_DIR)/tree_views
-TREE_CORNERS   := SS FF
+# The tree is balanced against the routed partition's own insertion, which
+# only the views written from its final database and extracted wires carry.
+# A tree built on views of the partition's clock-tree stage came 40 ps off.
+# These views have a folder of their own, so that the placed views of
+# continuous integration stay, and the top's sign-off reads them.
+TREE_VIEW_DB   := $(PART_DIR)/final.odb
+TREE_VIEW_SPEF := $(PART_DIR)/final.spef
+TREE_VIEWS_DIR := build/part_views
+TREE_CORNERS   := SS TT FF
 TREE_VIEWS     := $(foreach corner,$(TREE_CORNERS),$(TREE_VIEWS_DIR)/epn_part_$(corner).lib)
 
 .PHONY: top-tree-views top-cts
@@ -255,16 +258,40 @@ TREE_VIEWS     := $(foreach corner,$(TREE_CORNERS),$(TREE_VIEWS_DIR)/epn_part_$(
 top-tree-views: $(TREE_VIEWS)
 top-cts:        $(TOP_DIR)/3_cts.odb
 
-$(TREE_VIEWS_DIR)/epn_part_%.lib: $(call stamp,$(TREE_VIEW_DB) constraints/epn_part.sdc flow/top/setup.tcl flow/top/part_views.tcl)
+$(TREE_VIEWS_DIR)/epn_part_%.lib: $(call stamp,$(TREE_VIEW_DB) $(TREE_VIEW_SPEF) constraints/epn_part.sdc \
+        flow/top/setup.tcl flow/top/part_views.tcl)
 	@mkdir -p $(TREE_VIEWS_DIR)
-	VIEWS_DIR=$(TREE_VIEWS_DIR) CORNER=$* PART_DB=$(TREE_VIEW_DB) PART_TREE_BUILT=1 $(LAYOUT) flow/top/part_views.tcl \
+	VIEWS_DIR=$(TREE_VIEWS_DIR) CORNER=$* PART_DB=$(TREE_VIEW_DB) PART_SPEF=$(TREE_VIEW_SPEF) PART_TREE_BUILT=1 \
+	    $(LAYOUT) flow/top/part_views.tcl \
 	    > $(TREE_VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(TREE_VIEWS_DIR)/views_$*.log; exit 1; }
 
 $(TOP_DIR)/3_cts.odb: $(call stamp,$(TOP_DIR)/2_place.odb $(TREE_VIEWS) constraints/epn_top.sdc \
-        flow/top/setup.tcl flow/top/corners.tcl flow/top/cts.tcl $(ROUTE_HOOK))
-	TREE_VIEWS_DIR=$(TREE_VIEWS_DIR) LAYOUT_HOOK=$(ROUTE_HOOK) $(LAYOUT) flow/top/cts.tcl > $(TOP_DIR)/3_cts.log 2>&1 \
+        flow/top/setup.tcl flow/top/corners.tcl flow/top/cts.tcl $(TOP_ROUTE_HOOK))
+	TREE_VIEWS_DIR=$(TREE_VIEWS_DIR) LAYOUT_HOOK=$(TOP_ROUTE_HOOK) $(LAYOUT) flow/top/cts.tcl > $(TOP_DIR)/3_cts.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/3_cts.log; exit 1; }
 	@grep "^cts:" $(TOP_DIR)/3_cts.log
+
+# ----------------------------------------------------------------------------
+# Top routing and GDS
+# ----------------------------------------------------------------------------
+.PHONY: top-route top-gds
+
+top-route: $(TOP_DIR)/final.odb
+top-gds:   $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/final.odb: $(call stamp,$(TOP_DIR)/3_cts.odb $(TREE_VIEWS) constraints/epn_top.sdc \
+        flow/top/setup.tcl flow/top/corners.tcl flow/top/route.tcl $(TOP_ROUTE_HOOK))
+	TREE_VIEWS_DIR=$(TREE_VIEWS_DIR) LAYOUT_HOOK=$(TOP_ROUTE_HOOK) $(LAYOUT) flow/top/route.tcl > $(TOP_DIR)/4_route.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/4_route.log; exit 1; }
+	@grep "^route:" $(TOP_DIR)/4_route.log
+
+# The partition copies take the partition's own GDS.
+$(TOP_DIR)/final.gds: $(call stamp,$(TOP_DIR)/final.odb $(PART_DIR)/final.gds $(VIEWS_DIR)/epn_part.lef scripts/def_to_gds.py)
+	klayout -zz -r scripts/def_to_gds.py -rd def=$(TOP_DIR)/final.def -rd out=$@ \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd block_lef=$(VIEWS_DIR)/epn_part.lef \
+	    -rd block_gds=$(PART_DIR)/final.gds > $(TOP_DIR)/5_gds.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/5_gds.log; exit 1; }
+	@grep "^gds:" $(TOP_DIR)/5_gds.log
 
 # ============================================================================
 # Model, testbench and function checks
@@ -284,14 +311,14 @@ cases-check:
 	rm -rf build/cases && python3 model/gen_cases.py --quiet --out build/cases
 	diff -r --exclude=README.rst build/cases tests/cases
 
-# Lock, design description and every bench run at each level. Mutants are
-# drawn at the top, over the RTL of both levels.
+# Lock, design description, every bench run and coverage at each level.
+# Mutants are drawn at the top, over the RTL of both levels.
 function-part:
-	signoff run signoff/epn_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	signoff run signoff/epn_part.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/function_part
 
 function-top:
-	signoff run signoff/epn_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/epn_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/function_top
 
 # ============================================================================
@@ -310,7 +337,7 @@ include tools/scan.mk
 
 SCAN_DIR    := build/scan
 SCAN_BENCH  := tb/scan_shift_tb.sv
-SCAN_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram7_64x256.v tb/models/fakeram_256x128.v
+SCAN_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/ICGx3_ASAP7_75t_SL.v tb/models/fakeram7_64x256.v tb/models/fakeram_256x128.v
 SCAN_BAD    := tests/fixtures/scan_bad
 
 .PHONY: part-scan-sim part-scan-sim-bad top-scan-sim
@@ -378,6 +405,9 @@ top-scan-sim: $(TOP_DIR)/2_place.odb part-scan-sim
 # Continuous integration runs the scan shift at both levels.
 ci-part: part-scan-sim part-scan-sim-bad
 ci-top:  top-scan-sim
+
+# And the Vt mix and all-gather latency of the placed netlists.
+ci-top:  vt-share vt-share-bad gather-latency gather-latency-bad
 
 # ============================================================================
 # Flat timing, clock insertion and skew
@@ -509,3 +539,126 @@ clock-skew-bad: $(FLAT_INPUTS)
 	grep -F -q -f $(SKEW_BAD)/expected.txt $(SKEW_BAD_DIR)/weak_leaf.log
 	@grep -h "FAIL" $(SKEW_BAD_DIR)/placed.log $(SKEW_BAD_DIR)/weak_leaf.log
 	@echo "clock-skew-bad: the check failed on both bad inputs, as it must"
+
+# ============================================================================
+# Vt mix and all-gather latency
+# ============================================================================
+# Both checks read the netlists as they stand and fail on a missing one, so
+# they never start the layout steps that write them. Continuous integration
+# runs them on the placed netlists, sign-off on the routed ones.
+NETLIST_CHECK_DIR  := build/netlist_checks
+CHECK_PART_NETLIST ?= $(PART_DIR)/2_place.v
+CHECK_TOP_NETLIST  ?= $(TOP_DIR)/2_place.v
+VT_BAD             := tests/fixtures/vt_bad
+GATHER_BAD         := tests/fixtures/gather_bad
+
+# $(call vt_share,PART,TOP,LOG,OPTIONS) and $(call gather_latency,PART,TOP,LOG)
+vt_share       = python3 scripts/vt_share.py --part $(1) --top $(2) $(4) > $(3) 2>&1
+gather_latency = python3 scripts/gather_latency.py --part $(1) --top $(2) > $(3) 2>&1
+
+.PHONY: vt-share vt-share-bad gather-latency gather-latency-bad
+
+vt-share:
+	@mkdir -p $(NETLIST_CHECK_DIR)
+	@start=$$SECONDS; \
+	$(call vt_share,$(CHECK_PART_NETLIST),$(CHECK_TOP_NETLIST),$(NETLIST_CHECK_DIR)/vt_share.log); status=$$?; \
+	    cat $(NETLIST_CHECK_DIR)/vt_share.log; echo "vt-share: $$((SECONDS - start)) s, exit $$status"; exit $$status
+
+gather-latency:
+	@mkdir -p $(NETLIST_CHECK_DIR)
+	@start=$$SECONDS; \
+	$(call gather_latency,$(CHECK_PART_NETLIST),$(CHECK_TOP_NETLIST),$(NETLIST_CHECK_DIR)/gather_latency.log); status=$$?; \
+	    cat $(NETLIST_CHECK_DIR)/gather_latency.log; echo "gather-latency: $$((SECONDS - start)) s, exit $$status"; exit $$status
+
+# The Vt check must fail on a missing netlist or LEF, a cut netlist, a
+# netlist with no standard cell, a cell with no LEF size and a partition
+# whose scan flops are all SLVT.
+VT_BAD_DIR := $(NETLIST_CHECK_DIR)/vt_bad
+vt-share-bad:
+	@rm -rf $(VT_BAD_DIR) && mkdir -p $(VT_BAD_DIR)
+	! $(call vt_share,$(VT_BAD_DIR)/missing.v,$(CHECK_TOP_NETLIST),$(VT_BAD_DIR)/missing.log)
+	grep -q "FAIL no netlist at" $(VT_BAD_DIR)/missing.log
+	! $(call vt_share,$(CHECK_PART_NETLIST),$(CHECK_TOP_NETLIST),$(VT_BAD_DIR)/missing_lef.log,--lef $(VT_BAD_DIR)/missing.lef)
+	grep -q "FAIL no LEF at" $(VT_BAD_DIR)/missing_lef.log
+	head -c 1000000 $(CHECK_PART_NETLIST) > $(VT_BAD_DIR)/cut.v
+	! $(call vt_share,$(VT_BAD_DIR)/cut.v,$(CHECK_TOP_NETLIST),$(VT_BAD_DIR)/cut.log)
+	grep -q "FAIL netlist .* cannot be parsed" $(VT_BAD_DIR)/cut.log
+	! $(call vt_share,$(VT_BAD)/no_cells.v,$(CHECK_TOP_NETLIST),$(VT_BAD_DIR)/no_cells.log)
+	grep -q "FAIL netlist .* holds no standard cell" $(VT_BAD_DIR)/no_cells.log
+	sed -f $(VT_BAD)/unknown_cell.sed $(CHECK_PART_NETLIST) > $(VT_BAD_DIR)/unknown_cell.v
+	! $(call vt_share,$(VT_BAD_DIR)/unknown_cell.v,$(CHECK_TOP_NETLIST),$(VT_BAD_DIR)/unknown_cell.log)
+	grep -q "FAIL netlist .*: no LEF size for INVx1_ASAP7_75t_XL" $(VT_BAD_DIR)/unknown_cell.log
+	sed -f $(VT_BAD)/slvt_flops.sed $(CHECK_PART_NETLIST) > $(VT_BAD_DIR)/slvt_flops.v
+	! $(call vt_share,$(VT_BAD_DIR)/slvt_flops.v,$(CHECK_TOP_NETLIST),$(VT_BAD_DIR)/slvt_flops.log)
+	grep -q "^vt_share: partition epn_part .* over the limit" $(VT_BAD_DIR)/slvt_flops.log
+	grep -q "^vt_share: FAIL, SLVT above 35%" $(VT_BAD_DIR)/slvt_flops.log
+	@grep -h "FAIL\|over the limit" $(VT_BAD_DIR)/*.log
+	@echo "vt-share-bad: the check failed on every bad input, as it must"
+
+# The latency check must fail on a missing or cut netlist, on four extra
+# top registers behind one gout bit, on a gout bit that the top leaves
+# open, and on a partition gout pin fed from a gin pin.
+GATHER_BAD_DIR := $(NETLIST_CHECK_DIR)/gather_bad
+gather-latency-bad:
+	@rm -rf $(GATHER_BAD_DIR) && mkdir -p $(GATHER_BAD_DIR)
+	! $(call gather_latency,$(CHECK_PART_NETLIST),$(GATHER_BAD_DIR)/missing.v,$(GATHER_BAD_DIR)/missing.log)
+	grep -q "FAIL no netlist at" $(GATHER_BAD_DIR)/missing.log
+	head -c 1000000 $(CHECK_TOP_NETLIST) > $(GATHER_BAD_DIR)/cut.v
+	! $(call gather_latency,$(CHECK_PART_NETLIST),$(GATHER_BAD_DIR)/cut.v,$(GATHER_BAD_DIR)/cut.log)
+	grep -q "FAIL netlist .* cannot be parsed" $(GATHER_BAD_DIR)/cut.log
+	python3 $(GATHER_BAD)/break_gather.py --part $(CHECK_PART_NETLIST) --top $(CHECK_TOP_NETLIST) --out $(GATHER_BAD_DIR)
+	! $(call gather_latency,$(CHECK_PART_NETLIST),$(GATHER_BAD_DIR)/top_staged.v,$(GATHER_BAD_DIR)/top_staged.log)
+	grep -q "FAIL u_part1 gout_data\[5\] -> u_part[0-3] gin_data\[133\] takes 6 cycles" $(GATHER_BAD_DIR)/top_staged.log
+	! $(call gather_latency,$(CHECK_PART_NETLIST),$(GATHER_BAD_DIR)/top_open.v,$(GATHER_BAD_DIR)/top_open.log)
+	grep -q "FAIL u_part2 gout_data\[9\] reaches no gin pin" $(GATHER_BAD_DIR)/top_open.log
+	! $(call gather_latency,$(GATHER_BAD_DIR)/part_fed.v,$(CHECK_TOP_NETLIST),$(GATHER_BAD_DIR)/part_fed.log)
+	grep -q "FAIL partition gout_data\[7\] is driven straight from an input port" $(GATHER_BAD_DIR)/part_fed.log
+	@grep -h "FAIL" $(GATHER_BAD_DIR)/*.log
+	@echo "gather-latency-bad: the check failed on every bad input, as it must"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every level from its sources to GDS, the sign-off command at each level,
+# the partition first, and then the project's own checks on the routed
+# layouts with the command's extracted parasitics. Each step runs even when
+# an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff signoff-part signoff-top signoff-checks
+
+signoff-part: $(PART_DIR)/final.gds
+	signoff run signoff/epn_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/epn_part \
+	    > $(SIGNOFF_OUT)/epn_part.log 2>&1; status=$$?; tail -3 $(SIGNOFF_OUT)/epn_part.log; exit $$status
+
+signoff-top: $(TOP_DIR)/final.gds $(TREE_VIEWS)
+	signoff run signoff/epn_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/epn_top \
+	    > $(SIGNOFF_OUT)/epn_top.log 2>&1; status=$$?; tail -3 $(SIGNOFF_OUT)/epn_top.log; exit $$status
+
+ROUTED_CHECKS := FLAT_PART_NETLIST=$(SIGNOFF_OUT)/epn_part/layout/final.v \
+                 FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/epn_top/layout/final.v \
+                 FLAT_PART_SPEF=$(SIGNOFF_OUT)/epn_part/parasitics/CORNER.spef \
+                 FLAT_TOP_SPEF=$(SIGNOFF_OUT)/epn_top/parasitics/CORNER.spef
+
+ROUTED_NETLISTS := CHECK_PART_NETLIST=$(PART_DIR)/final.v CHECK_TOP_NETLIST=$(TOP_DIR)/final.v
+
+signoff-checks:
+	@status=0; \
+	for check in flat-timing clock-skew; do \
+	    $(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || status=1; \
+	done; \
+	for check in vt-share gather-latency; do \
+	    $(MAKE) --no-print-directory $$check $(ROUTED_NETLISTS) || status=1; \
+	done; \
+	for check in part-scan-sim top-scan-sim; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	for step in signoff-part signoff-top signoff-checks; do \
+	    $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
