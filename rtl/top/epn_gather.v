@@ -39,8 +39,17 @@ module epn_gather (
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
+    // The checks hold from the first reset on. Before it every register may
+    // start with any value, the aligned reset among them.
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && reset_seen) begin
             assert (gout_valid == 4'b0000 || gout_valid == 4'b1111);
         end
     end

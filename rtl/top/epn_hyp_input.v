@@ -107,8 +107,17 @@ module epn_hyp_input (
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
+    // The checks hold from the first reset on. Before it every register may
+    // start with any value, the aligned reset among them.
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && reset_seen) begin
             for (check = 0; check < 4; check = check + 1) begin
                 assert (!(take_position && credits[2*check +: 2] == 2'd0));
                 assert (!(free_pulse[check] && credits[2*check +: 2] == HYP_SLOTS));

@@ -145,8 +145,17 @@ module epn_lane (
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
+    // The checks hold from the first reset on. Before it every register may
+    // start with any value, the aligned reset among them.
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && reset_seen) begin
             assert (!(accept && credits == 6'd0));
             assert (!(to_buffer && !from_buffer && buffer_count == RETURN_DEPTH));
         end
