@@ -27,10 +27,12 @@ lappend route_allow ANT-9700
 # Three rounds, each reroute held to five minutes. Every net is extracted
 # exactly: the selective default priced the scan enable tree roughly, and
 # sign-off then found 138 of its pins over the slew limit at SS that the
-# repair had passed. Slew is repaired with a 20% margin for the same reason.
+# repair had passed. Slew is repaired with a 20% margin for the same reason,
+# and on the nets of ports under case analysis too (scan_en, test_mode),
+# which repair otherwise leaves with all their loads.
 proc repair_routed {setup_margin hold_margin rules} {
     repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules -exact] -design_args {-slew_margin 20} \
+        -extract_args [list -ext_model_file $rules -exact] -design_args {-slew_margin 20 -case_ports} \
         -route_args {-droute_time_limit 300}
 }
 

@@ -11,7 +11,7 @@ set route_allow {STA-1122 STA-1556 DRT-9890 ANT-9700}
 # ----------------------------------------------------------------------------
 proc repair_routed {setup_margin hold_margin rules} {
     repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules -exact] -design_args {-slew_margin 20} \
+        -extract_args [list -ext_model_file $rules -exact] -design_args {-slew_margin 20 -case_ports} \
         -route_args {-droute_time_limit 300}
 }
 
