@@ -166,12 +166,17 @@ part-early: $(PART_DIR)/2_place.odb
 
 # Layout picture for the documents. The viewer drops cells under a pixel,
 # so the picture is drawn large and then reduced.
-part-image: doc/images/epn_part_placed.png
+part-image: doc/images/epn_part_placed.png doc/images/epn_part_routed.png
 
 doc/images/epn_part_placed.png: $(call stamp,$(PART_DIR)/2_place.odb scripts/layout_image.tcl)
 	DEF=$(PART_DIR)/2_place.def IMAGE=$(PART_DIR)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit scripts/layout_image.tcl > $(PART_DIR)/image.log 2>&1
 	convert $(PART_DIR)/placed_full.png -resize 600x -colors 8 $@
+
+doc/images/epn_part_routed.png: $(call stamp,$(PART_DIR)/final.odb scripts/layout_image.tcl)
+	DEF=$(PART_DIR)/final.def IMAGE=$(PART_DIR)/routed_full.png ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit scripts/layout_image.tcl > $(PART_DIR)/image_routed.log 2>&1
+	convert $(PART_DIR)/routed_full.png -resize 600x -colors 16 $@
 
 # What continuous integration runs for the partition.
 ci-part: part-place part-check part-check-bad part-equivalence part-early
@@ -197,7 +202,7 @@ VIEW_INPUTS     := $(PART_VIEW_DB) constraints/epn_part.sdc flow/top/setup.tcl f
 top-views:     $(PART_VIEWS)
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-place:     $(TOP_DIR)/2_place.odb
-top-image:     doc/images/epn_top_placed.png
+top-image:     doc/images/epn_top_placed.png doc/images/epn_top_routed.png
 
 define part_view
 	@mkdir -p $(VIEWS_DIR)
@@ -229,6 +234,11 @@ doc/images/epn_top_placed.png: $(call stamp,$(TOP_DIR)/2_place.odb $(VIEWS_DIR)/
 	DEF=$(TOP_DIR)/2_place.def IMAGE=$(TOP_DIR)/2_place.png QT_QPA_PLATFORM=offscreen openroad -gui -exit \
 	    flow/top/image.tcl > $(TOP_DIR)/image.log 2>&1
 	convert $(TOP_DIR)/2_place.png -resize 800x -colors 8 $@
+
+doc/images/epn_top_routed.png: $(call stamp,$(TOP_DIR)/final.odb $(VIEWS_DIR)/epn_part.lef flow/top/image.tcl)
+	DEF=$(TOP_DIR)/final.def IMAGE=$(TOP_DIR)/routed.png ROUTED=1 QT_QPA_PLATFORM=offscreen openroad -gui -exit \
+	    flow/top/image.tcl > $(TOP_DIR)/image_routed.log 2>&1
+	convert $(TOP_DIR)/routed.png -resize 800x -colors 16 $@
 
 # Constraints and taps of the placed top, by the sign-off command.
 top-early: $(TOP_DIR)/2_place.odb

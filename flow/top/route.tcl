@@ -58,11 +58,13 @@ report_slack "global route"
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# Setup is repaired 10 ps past zero, as in the partition.
+# Setup is repaired 10 ps past zero, as in the partition. Slew is left to
+# the repair on routed wires: on global routes repair_design added 15,759
+# buffers, most to sharpen the edges of nets into or over the partitions,
+# and they overflowed the channels between them.
 set setup_margin 10
 set hold_margin   5
 
-repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
