@@ -635,7 +635,7 @@ gather-latency-bad:
 # an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-part signoff-top signoff-checks
+.PHONY: signoff signoff-part signoff-top signoff-checks part-check-routed part-check-routed-bad
 
 signoff-part: $(PART_DIR)/final.gds
 	signoff run signoff/epn_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/epn_part \
@@ -652,8 +652,24 @@ ROUTED_CHECKS := FLAT_PART_NETLIST=$(SIGNOFF_OUT)/epn_part/layout/final.v \
 
 ROUTED_NETLISTS := CHECK_PART_NETLIST=$(PART_DIR)/final.v CHECK_TOP_NETLIST=$(TOP_DIR)/final.v
 
+# The floorplan and scan check on the routed partition, where utilization
+# counts the tree and repair cells too.
+part-check-routed: $(PART_DIR)/final.odb
+	DEF=$(PART_DIR)/final.def openroad -exit scripts/check_floorplan.tcl \
+	    > $(PART_DIR)/check_floorplan_routed.log 2>&1; status=$$?; \
+	    grep check_floorplan: $(PART_DIR)/check_floorplan_routed.log; exit $$status
+
+# It must fail on a signal wire above M5.
+part-check-routed-bad: $(PART_DIR)/final.odb
+	@mkdir -p $(PART_DIR)/check_bad
+	sed -f $(BAD_CASE)/raised_wire.sed $(PART_DIR)/final.def > $(PART_DIR)/check_bad/raised.def
+	! DEF=$(PART_DIR)/check_bad/raised.def openroad -exit scripts/check_floorplan.tcl \
+	    > $(PART_DIR)/check_bad/raised.log 2>&1
+	grep "FAIL net .* is routed above M5" $(PART_DIR)/check_bad/raised.log
+
 signoff-checks:
 	@status=0; \
+	$(MAKE) --no-print-directory part-check-routed part-check-routed-bad || status=1; \
 	for check in flat-timing clock-skew; do \
 	    $(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || status=1; \
 	done; \

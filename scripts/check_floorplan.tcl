@@ -16,6 +16,7 @@ proc fail {text} {
 # ----------------------------------------------------------------------------
 set max_utilization_pct  53.0
 set sram_halo_um          1.0
+set stack_gap             2.16
 set pin_layer            M5
 set pin_track_offset      0.012
 set track_pitch           0.048
@@ -86,10 +87,10 @@ foreach sram $srams {
     set stacked 0
     foreach other $srams {
         set obox [$other getBBox]
-        if {[$obox yMin] == [$box yMax] && [$obox xMin] == [$box xMin]} { set stacked 1 }
+        if {[$obox yMin] - [$box yMax] == round($stack_gap * $dbu) && [$obox xMin] == [$box xMin]} { set stacked 1 }
     }
     if {[$box yMax] != [$core yMax] && !$stacked} {
-        fail "$name is neither flush with the north edge nor stacked under another SRAM"
+        fail "$name is neither flush with the north edge nor stacked [format %.2f $stack_gap] um under another SRAM"
     }
     if {[$box yMin] % round($track_pitch * $dbu) != 0} {
         fail "$name puts its M4 pins off track (y = [um [$box yMin]] um)"
@@ -257,16 +258,34 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-                fail "net [$net getName] is routed above $top_routing_layer"
-                break
-            }
+}
+
+# Signal wires are read from the DEF's NETS section, where each routed
+# segment names its layer.
+set source  [open $::env(DEF)]
+set in_nets 0
+set net_name ""
+set above   {}
+while {[gets $source line] >= 0} {
+    if {!$in_nets} {
+        if {[regexp {^NETS [0-9]+} $line]} { set in_nets 1 }
+        continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name]} { set net_name $name }
+    foreach {match layer_name} [regexp -all -inline {(?:ROUTED|NEW) (M[0-9]+)} $line] {
+        set layer [$tech findLayer $layer_name]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level && $net_name ni $above} {
+            lappend above $net_name
         }
     }
+}
+close $source
+foreach name [lrange $above 0 9] {
+    fail "net $name is routed above $top_routing_layer"
+}
+if {[llength $above] > 10} {
+    fail "[llength $above] nets in all are routed above $top_routing_layer"
 }
 
 # ----------------------------------------------------------------------------
