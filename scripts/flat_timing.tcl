@@ -50,13 +50,21 @@ read_parasitics
 # its hold false, such as the reset alignment registers in shift mode. Such
 # a pin has a required time and is kept apart as bounded.
 with_output_to_variable listing { check_setup -unconstrained_endpoints -verbose }
+# An input port that drives nothing (the AHB inputs that the slave ignores)
+# has no path to time, and is listed but not counted.
 set unconstrained {}
 set bounded {}
+set unloaded {}
 foreach line [split $listing "\n"] {
     if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
     set endpoint [get_pins -quiet $name]
     if {$endpoint eq ""} {
         set endpoint [get_ports -quiet $name]
+        if {$endpoint ne "" && [get_property $endpoint direction] eq "input" &&
+            [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $endpoint]]] == 0} {
+            lappend unloaded $name
+            continue
+        }
     }
     if {$endpoint ne "" && [llength [find_timing_paths -to $endpoint -path_delay max]]} {
         lappend bounded $name
@@ -67,13 +75,16 @@ foreach line [split $listing "\n"] {
 foreach name $bounded {
     puts "$check: note: $name is timed by a path delay alone, with no clocked check"
 }
+if {[llength $unloaded]} {
+    puts "$check: note: [llength $unloaded] input ports drive nothing and have no path: $unloaded"
+}
 if {[llength $unconstrained]} {
     foreach name [lrange $unconstrained 0 19] {
         puts "$check:   unconstrained $name"
     }
     stop "[llength $unconstrained] unconstrained endpoints in $mode mode"
 }
-if {[regexp {There are (\d+) unconstrained} $listing -> listed] && $listed != [llength $bounded]} {
+if {[regexp {There are (\d+) unconstrained} $listing -> listed] && $listed != [llength $bounded] + [llength $unloaded]} {
     stop "check_setup lists $listed unconstrained endpoints, of which [llength $bounded] were found bounded"
 }
 puts "$check: no unconstrained endpoint in $mode mode"
