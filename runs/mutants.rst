@@ -54,9 +54,51 @@ Specification, section 5), so no legal input sequence tells the mutant from
 the design, and no test can catch it. The check's own proof did not settle
 within its time, so it stays listed as a survivor.
 
-4. Not checked
+4. Partition draw
+=================
+
+The first whole sign-off run of the partition drew its own 30 and 20
+mutants over the partition's RTL and caught 25 of 30 (at least 26 needed)
+and 16 of 20. The mutant that writes ``write_pending`` back as 1 after a
+latent write (mutants 8 and 109) keeps the latent buffer rewriting its last
+word, which no run looked at after an image. ``+test=host`` now ends by
+writing the latent word of each partition's last position over the bus and
+reading all four parts back. The caught counts of the partition's check then
+rose to 26 of 30 and 17 of 20, and the top's stayed at 29 of 30 and 20 of 20.
+The bench has twelve runs, the most the check allows, so the new check
+extends an existing run.
+
+Each other survivor was simulated with every run against the unmutated
+design. The findings are listed below.
+
+======  ==============================================  ===========================================
+Mutant  Change                                          Finding
+======  ==============================================  ===========================================
+5       offset table loader advances without a grant    outputs equal cycle for cycle: a word is
+                                                        wrong for at most 8 cycles after a host
+                                                        access, and the table is used hundreds of
+                                                        cycles after START
+14      bit 3 of ``credits_open`` stuck at 1            the CDF macros read on extra cycles whose
+                                                        data no register takes
+15      bit 7 of hidden channel 15 stuck at 0           hidden outputs are clamped to 0 to 127
+                                                        (Coppermine-EPN Specification, section
+                                                        3.2), so the bit is always 0
+96, 103 ``mem_pending`` or ``cdf_pending`` out of       each flag is read only with a ready that
+        reset at 1                                      needs a new access, which sets the flag
+105     START does not clear the index queue            at START the queue is already empty and
+                                                        the credits are back, and there is no abort
+28      the context window check waits 3 cycles per     data correct, handshakes of ``+test=widths``
+        tap, not 2                                      and ``+test=narrow`` one cycle later; the
+                                                        specification fixes no such cycle count, so
+                                                        no run fails on it
+======  ==============================================  ===========================================
+
+Mutant 28 changes outputs and is not caught. Catching it would need a
+cycle-exact reference taken from the RTL rather than from the
+specification, which no run has.
+
+5. Not checked
 ==============
 
-Coverage is measured from RTL freeze on and has not been recorded here.
-The mutant check was not run at the partition level, whose RTL is part of
-the top-level draw.
+The partition draw was run with the bench and mutant checks alone; the
+whole partition run that follows repeats it.

@@ -1720,6 +1720,25 @@ module epn_tb;
             end
         endtask
 
+        // The one-word latent write buffer is empty once an image is done,
+        // so the word it wrote last reads back as the host then writes it.
+        static task automatic host_latent_rewrite();
+            int p;
+            int word;
+            p    = case_positions - 1;
+            word = 128 * (order_row[p] % 4) + order_col[p];
+            for (int g = 0; g < 4; g++) begin
+                for (int part = 0; part < 4; part++) begin
+                    ahb_write(latent_address(g, word, part), 32'h1A7E_0000 + 32'(16 * g + part), 1'b0,
+                              "last latent word of the image");
+                    model_memory_write(latent_address(g, word, part), 32'h1A7E_0000 + 32'(16 * g + part));
+                end
+                for (int part = 0; part < 4; part++)
+                    expect_memory(latent_address(g, word, part),
+                                  $sformatf("last latent word in partition %0d after a host write", g));
+            end
+        endtask
+
         static task automatic test_host();
             power_on_reset();
             free_flow();
@@ -1737,6 +1756,7 @@ module epn_tb;
             ahb_expect(ADDR_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_DONE, "STATUS after a second START");
             lat_hold = 1'b0;
             finish_image();
+            host_latent_rewrite();
             ahb_expect(ADDR_COMMANDS, commands_model, 32'hFFFF_FFFF, "COMMANDS at the end");
         endtask
 
