@@ -81,6 +81,32 @@ foreach blockage $pin_blockages { odb::dbBlockage_destroy $blockage }
 # ----------------------------------------------------------------------------
 source flow/part/scan_stitch.tcl
 
+# A chain's last flop would drive its scan_out port directly, so each
+# scan_out port gets a buffer of its own, kept like the others.
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+    }
+    if {!$buffered} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -buffer_name scan_out_port_buffer \
+            -net_name scan_out_port_net
+    }
+}
+
+# Repair would otherwise remove some port buffers again (8 input ports of
+# the first run with port buffers met logic directly), so they are kept
+# from here on.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { [$iterm getInst] setDoNotTouch true }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
@@ -157,8 +183,35 @@ puts "place: $count spare cells at ([expr {$spare_x / double($dbu)}], [expr {$sp
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+# The scan enable tree is constant under the mode's case analysis, and
+# repair leaves such nets with all their loads, which sign-off then found
+# up to 0.63 ns slow at SS. repair_design therefore sees scan_en as an
+# ordinary net.
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Later repairs see a net under case analysis as constant and took buffers
+# out of its tree, so a tree built here is kept.
+proc hold_buffer_tree {net} {
+    set held 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch true
+            incr held
+        }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { incr held [hold_buffer_tree [$out getNet]] }
+        }
+    }
+    return $held
+}
+set held [hold_buffer_tree [[$block findBTerm scan_en] getNet]]
+puts "place: $held buffers held on the scan_en tree"
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -37,6 +37,30 @@ global_placement -timing_driven -density $place_density
 # ----------------------------------------------------------------------------
 source flow/top/scan_stitch.tcl
 
+# A chain's last flop would drive its scan_out port directly, so each
+# scan_out port gets a buffer of its own, kept like the others.
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+    }
+    if {!$buffered} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -buffer_name scan_out_port_buffer \
+            -net_name scan_out_port_net
+    }
+}
+
+# Repair must not remove the port buffers again.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { [$iterm getInst] setDoNotTouch true }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
@@ -50,8 +74,37 @@ foreach group [$block getGroups] {
     if {$region ne "NULL"} { odb::dbRegion_destroy $region }
 }
 
+# The nets of scan_en and test_mode are constant under the mode's case
+# analysis, and repair leaves such nets with all their loads. Routed, the
+# test_mode wire to the four partitions then reached an 820 ps slew, so
+# repair_design sees both as ordinary nets.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Later repairs see a net under case analysis as constant and took buffers
+# out of its tree, so the trees built here are kept.
+proc hold_buffer_tree {net} {
+    set held 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch true
+            incr held
+        }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { incr held [hold_buffer_tree [$out getNet]] }
+        }
+    }
+    return $held
+}
+foreach port {scan_en test_mode} {
+    set held [hold_buffer_tree [[$block findBTerm $port] getNet]]
+    puts "place: $held buffers held on the $port tree"
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

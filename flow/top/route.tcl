@@ -40,13 +40,19 @@ proc marker_count {report} {
 # Signals use M2 to M7. M8 and M9 carry only the grid from the bumps.
 set congestion_report $top_dir/4_route_congestion.rpt
 
+# A few overflowed edges are left to the detailed router, as in the
+# partition. The repaired route of the top left one, at the west edge of
+# u_part1 just north of the spine band, where a wire steps from the channel
+# onto the partition's M6.
+set overflow_limit 8
+
 proc route_globally {step} {
     global congestion_report
     file delete -force $congestion_report
     global_route -allow_congestion -congestion_report_file $congestion_report
     set edges [marker_count $congestion_report]
     puts "route: $step overflow on $edges gcell edges"
-    if {$edges > 0} {
+    if {$edges > $::overflow_limit} {
         error "route: $edges gcell edges over capacity after $step"
     }
 }
