@@ -106,6 +106,50 @@ what   = "unread_input"
 names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the AHB-Lite slave ignores HBURST and HPROT and decodes HTRANS[1] alone"
 
+# Clock-domain crossings of the AHB slave and the reset scheme
+# (Coppermine-EPN Specification, section 10, and Coppermine-EPN Interface
+# Specification, section 3.1).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.cross_req", "u_bridge.cross_ack"]
+reason = "four-phase request and acknowledge of the AHB crossing, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_reset.u_fabric_sync.stage1", "u_reset.u_fabric_sync.stage2", "u_reset.u_main_fabric_sync.stage1", "u_reset.u_main_fabric_sync.stage2"]
+reason = "hresetn into the hclk domain's synchronizer and the clk domain's copy"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_fabric_main_sync.stage1", "u_reset.u_fabric_main_sync.stage2", "u_reset.u_main_sync.stage1", "u_reset.u_main_sync.stage2"]
+reason = "rst_n into the clk domain's synchronizer and the hclk domain's copy"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_reset.main_aligned_n", "u_reset.part_reset_n"]
+reason = "assertion through the synchronizer's asynchronous clear: rst_n clears stage2 at once and the aligning registers take the low level on their next edge, while release reaches them only through stage2"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.cross_write", "u_ahb.cross_wdata", "u_ahb.cross_addr"]
+to     = ["u_bridge.cmd_write", "u_bridge.cmd_wdata", "u_bridge.cmd_addr"]
+reason = "held by the hclk half from before cross_req rises until the acknowledge returns, and taken by the clk half only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.cross_error", "u_bridge.cross_rdata"]
+to     = ["u_ahb.ahb_hrdata", "u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.state"]
+reason = "held by the clk half from before cross_ack rises, and taken by the hclk half only on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb.ahb_hrdata", "u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.state"]
+reason = "the AHB response logic takes hresetn from the pin as a synchronous reset, so that the first transfer after reset is served; these registers already hold their reset values while the bus is idle, so an asynchronous release cannot make them metastable"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -322,7 +322,12 @@ proc sink_mean {sinks} {
 set pad_cell BUFx4f_ASAP7_75t_SL
 set pad_step 2.0
 set pads     {}
-set target   [mean [partition_registers]]
+# Routed, the top's clock wires come out faster than this stage's estimate:
+# in the first routed top the flat clock check had the spine registers'
+# mean 23.5 ps before the partition registers' at SS, where this stage had
+# them 1 ps apart. The spine's branches are padded to that much later.
+set spine_lead 23.5
+set target   [expr {[mean [partition_registers]] + $spine_lead}]
 
 set branches [list [list spine [get_pins $spine_branch_name/Y] $spine_net]]
 foreach gate [get_cells -filter "ref_name =~ ICG*"] {
