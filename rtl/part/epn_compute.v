@@ -472,10 +472,19 @@ module epn_compute #(
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    offsets_before_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // The assertions hold from the first reset on. Before it every register
+    // may start with any value, the reset registers among them.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    offsets_before_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         idx_valid |-> offsets_loaded);
 
-    host_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    host_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         mem_valid |-> !image_active);
 
 endmodule

@@ -119,7 +119,16 @@ module epn_decode_order (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    step_when_settled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // The assertions hold from the first reset on. Before it every register
+    // may start with any value, the reset registers among them.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    step_when_settled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         step |-> settled);
 
 endmodule

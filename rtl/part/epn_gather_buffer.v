@@ -126,16 +126,25 @@ module epn_gather_buffer (
     // ------------------------------------------------------------------------
     // Off until rst_n is 1, not only while it is 0, because the reset
     // register is unknown before the first edge.
-    gin_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // The assertions hold from the first reset on. Before it every register
+    // may start with any value, the reset registers among them.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    gin_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         gin_valid |-> pending);
 
-    context_not_overwritten: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    context_not_overwritten: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         context_load |-> !context_present);
 
-    hidden_not_overwritten: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    hidden_not_overwritten: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         gin_valid && pending_hidden |-> !hidden_present[pending_parity]);
 
-    gin_two_cycles_after_gout: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    gin_two_cycles_after_gout: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         gin_valid == $past(expect_valid, 2));
 
 endmodule

@@ -91,10 +91,19 @@ module epn_hyp_buffer (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    slots_not_exceeded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // The assertions hold from the first reset on. Before it every register
+    // may start with any value, the reset registers among them.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    slots_not_exceeded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         position_open |-> occupied != 2'd2);
 
-    consume_when_present: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    consume_when_present: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         consume |-> present);
 
 endmodule

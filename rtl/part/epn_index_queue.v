@@ -153,8 +153,17 @@ module epn_index_queue (
     // ------------------------------------------------------------------------
     wire [5:0] queue_count = write_pointer - read_pointer;
 
+    // The assertions hold from the first reset on. Before it every register
+    // may start with any value, the reset registers among them.
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && !clear) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && reset_seen && !clear) begin
             assert (!(slot_held && credits_open == 6'd0));
             assert (!(push_valid && queue_count == DEPTH));
             assert (!(lat_free && !credit_take && lat_credits == LAT_SLOTS));

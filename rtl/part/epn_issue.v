@@ -306,7 +306,16 @@ module epn_issue #(
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    job_start_after_last_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // The assertions hold from the first reset on. Before it every register
+    // may start with any value, the reset registers among them.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    job_start_after_last_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         (job_start && pass_active) |-> (cycle == cycle_end && last_pass));
 
 endmodule

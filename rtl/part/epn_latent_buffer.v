@@ -155,13 +155,22 @@ module epn_latent_buffer (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    latent_buffer_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // The assertions hold from the first reset on. Before it every register
+    // may start with any value, the reset registers among them.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    latent_buffer_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         lw_valid |-> (!write_pending || write_now));
 
-    flag_set_clear_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    flag_set_clear_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         (flag_set && flag_clear) |-> write_index != flag_clear_index);
 
-    host_not_with_taps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    host_not_with_taps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         host_valid |-> !tap_read);
 
 endmodule

@@ -246,16 +246,25 @@ module epn_layer_output (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    acc_for_waiting_pass: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // The assertions hold from the first reset on. Before it every register
+    // may start with any value, the reset registers among them.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    acc_for_waiting_pass: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         acc_valid |-> waiting);
 
-    feed_done_before_next: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    feed_done_before_next: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         acc_valid |-> !feeding);
 
-    pass_not_overtaken: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    pass_not_overtaken: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         (mac_valid && mac_last) |-> !waiting);
 
-    mode_matches_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    mode_matches_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         out_valid |-> ((out_type == JOB_HEAD) == (out_mode != MODE_RELU)));
 
 endmodule

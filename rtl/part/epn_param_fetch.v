@@ -136,13 +136,22 @@ module epn_param_fetch (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    params_before_pass: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // The assertions hold from the first reset on. Before it every register
+    // may start with any value, the reset registers among them.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    params_before_pass: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         pass_load |-> fetched);
 
-    bank_released_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    bank_released_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         feed_done |-> bank_busy[feed_bank]);
 
-    fetch_bank_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    fetch_bank_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         last_return |-> !bank_busy[fetch_bank]);
 
 endmodule

@@ -306,22 +306,31 @@ module epn_sequencer (
     // ------------------------------------------------------------------------
     // Off until rst_n is 1, not only while it is 0, because the reset
     // register is unknown before the first edge.
-    start_only_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // The assertions hold from the first reset on. Before it every register
+    // may start with any value, the reset registers among them.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    start_only_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         job_start |-> ready);
 
-    ready_until_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ready_until_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         (ready && !job_start) |=> ready);
 
-    reservations_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    reservations_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         reserved <= 6'd32);
 
-    pop_only_when_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    pop_only_when_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         idx_pop |-> reserved != 6'd0);
 
-    start_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    start_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         start |-> !active);
 
-    first_position_is_anchor: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    first_position_is_anchor: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         (advance && !current_valid && order_valid) |-> order_anchor);
 
 endmodule

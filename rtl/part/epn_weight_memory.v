@@ -107,7 +107,16 @@ module epn_weight_memory (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    host_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // The assertions hold from the first reset on. Before it every register
+    // may start with any value, the reset registers among them.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    host_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         host_valid |-> !stream_valid && !param_valid && !offset_valid);
 
 endmodule
