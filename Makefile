@@ -412,6 +412,18 @@ top-scan-sim: $(TOP_DIR)/2_place.odb part-scan-sim
 	$(call scan_prepare,$(SCAN_DIR)/top,$(TOP_DIR)/2_place.v,epn_top,epn_part=$(SCAN_DIR)/part/chains.json)
 	$(call scan_pass,$(SCAN_DIR)/top,$(TOP_DIR)/2_place.v)
 
+# The same on the routed netlists, which sign-off runs. They read the
+# netlists as they stand and fail on a missing one.
+.PHONY: part-scan-sim-routed top-scan-sim-routed
+part-scan-sim-routed:
+	@mkdir -p $(SCAN_DIR)
+	$(call scan_prepare,$(SCAN_DIR)/part_routed,$(PART_DIR)/final.v,epn_part)
+	$(call scan_pass,$(SCAN_DIR)/part_routed,$(PART_DIR)/final.v)
+
+top-scan-sim-routed: part-scan-sim-routed
+	$(call scan_prepare,$(SCAN_DIR)/top_routed,$(TOP_DIR)/final.v,epn_top,epn_part=$(SCAN_DIR)/part_routed/chains.json)
+	$(call scan_pass,$(SCAN_DIR)/top_routed,$(TOP_DIR)/final.v)
+
 # Continuous integration runs the scan shift at both levels.
 ci-part: part-scan-sim part-scan-sim-bad
 ci-top:  top-scan-sim
@@ -676,7 +688,7 @@ signoff-checks:
 	for check in vt-share gather-latency; do \
 	    $(MAKE) --no-print-directory $$check $(ROUTED_NETLISTS) || status=1; \
 	done; \
-	for check in part-scan-sim top-scan-sim; do \
+	for check in top-scan-sim-routed; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

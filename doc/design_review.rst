@@ -15,8 +15,7 @@ Interface Specification.
 The table below lists the findings of the first review as rows 1.1 to 1.12 and
 the cases of the second review as rows 2.1 to 2.5, with the test or run that
 covers each. A status of passes names the commit at which every covering run
-passed. A status of planned names the layout stage that the covering check
-needs before it can run.
+passed.
 
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | No.  | Failing case                             | Severity | Fix or reason for none                   | Covering test or run             | Status                   |
@@ -42,10 +41,10 @@ needs before it can run.
 |      | flop, and the last request runs again.   |          | outstanding at ``rst_n`` completes with  |                                  |                          |
 |      |                                          |          | ERROR.                                   |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
-| 1.4  | About 280 ps of each clock path lies     | high     | The nominal spread is budgeted at 70 ps  | insertion and skew check,        | partition alone: 17.5 ps |
-|      | below the common trunk. The 5% derates   |          | (40 in a partition, 5 at the branches,   | nominal and derated at each      | nominal, 48.9 ps derated |
-|      | add 28 ps, and a nominal spread of 90 ps |          | 25 between spine and partitions), with   | corner                           | at SS (commit f37268a);  |
-|      | becomes 118 ps.                          |          | 28 ps for the derates.                   |                                  | both levels planned      |
+| 1.4  | About 280 ps of each clock path lies     | high     | The nominal spread is budgeted at 70 ps  | insertion and skew check,        | passes on the routed     |
+|      | below the common trunk. The 5% derates   |          | (40 in a partition, 5 at the branches,   | nominal and derated at each      | layouts: 49.6 ps nominal,|
+|      | add 28 ps, and a nominal spread of 90 ps |          | 25 between spine and partitions), with   | corner                           | 85.7 ps derated at SS    |
+|      | becomes 118 ps.                          |          | 28 ps for the derates.                   |                                  | (commit 97437cb)         |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 1.5  | A scale clamped to signed 16 bits has    | medium   | Scales clamp to unsigned 16 bits. A      | model checks, +test=extremes     | passes (commit 5183e2c)  |
 |      | its leading one at bit 14 at most, and   |          | scale below 2 maps to 0, missing bits    |                                  |                          |
@@ -69,10 +68,10 @@ needs before it can run.
 |      | latent waits forever, and so does the    |          |                                          | +test=widths                     |                          |
 |      | last position of an image.               |          |                                          |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
-| 1.9  | M5 tracks lie at 0.012 + 0.048k um. With | medium   | All partition signal pins on M5, with    | floorplan and scan check on      | planned (routing)        |
-|      | a partition width that is a multiple of  |          | the width and the origins chosen so that | every pin of each copy, top      |                          |
-|      | 0.144 um, every pin of the MY and R180   |          | X0 + W is 0.024 um modulo 0.048.         | routing with no off-grid access  |                          |
-|      | copies lands 24 nm off track.            |          |                                          |                                  |                          |
+| 1.9  | M5 tracks lie at 0.012 + 0.048k um. With | medium   | All partition signal pins on M5, with    | floorplan and scan check on      | pins pass; the top       |
+|      | a partition width that is a multiple of  |          | the width and the origins chosen so that | every pin of each copy, top      | routes with no router    |
+|      | 0.144 um, every pin of the MY and R180   |          | X0 + W is 0.024 um modulo 0.048.         | routing with no off-grid access  | marker, but sign-off     |
+|      | copies lands 24 nm off track.            |          |                                          |                                  | routing is open (pending)|
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 1.10 | 3,030 clk flops and 40 hclk flops give   | medium   | ceil(n_clk/280) + ceil(n_hclk/280)       | floorplan and scan check, scan   | passes on the placed     |
 |      | 11 chains by the total. One chain is     |          | chains at each level, 39 in a partition  | shift simulation                 | netlists, all 172 chains |
@@ -80,8 +79,8 @@ needs before it can run.
 |      | flops at 303 each.                       |          |                                          |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 1.11 | Cells over the core less macros gives    | medium   | The specification defines utilization as | floorplan and scan check, seen   | 49.2% at placement,      |
-|      | 53%, while the sign-off figure, which    |          | placement density and reports both       | to fail on bad inputs, in CI and | planned (routing)        |
-|      | counts the macros, is far higher for the |          | figures.                                 | the full sign-off                |                          |
+|      | 53%, while the sign-off figure, which    |          | placement density and reports both       | to fail on bad inputs, in CI and | 52.0% routed, sign-off   |
+|      | counts the macros, is far higher for the |          | figures.                                 | the full sign-off                | 71.1% (commit 97437cb)   |
 |      | same outline.                            |          |                                          |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 1.12 | The size check allows 1.5 times the cell | high     | None. The limit is a ceiling on the      | synthesis records in runs/ at    | answered by the          |
@@ -102,16 +101,16 @@ needs before it can run.
 |      | latent is then off by 4096 before        |          |                                          |                                  |                          |
 |      | saturation, and 127 becomes -128.        |          |                                          |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
-| 2.3  | Port delays counted from the clock pin   | high     | Port delays count from the mean clk      | port budgets and port skew in    | planned (clock tree)     |
-|      | ignore the insertion delay of about 370  |          | arrival at the port registers of the     | the sign-off command, flat       |                          |
-|      | ps to the port registers, and the block  |          | block, and the integration notes publish | timing, insertion and skew check |                          |
-|      | and the SoC then time the same interface |          | that insertion delay for the             |                                  |                          |
+| 2.3  | Port delays counted from the clock pin   | high     | Port delays count from the mean clk      | port budgets and port skew in    | partition port skew 19.0 |
+|      | ignore the insertion delay of about 370  |          | arrival at the port registers of the     | the sign-off command, flat       | ps, clocks check passes; |
+|      | ps to the port registers, and the block  |          | block, and the integration notes publish | timing, insertion and skew check | flat timing passes       |
+|      | and the SoC then time the same interface |          | that insertion delay for the             |                                  | (commit 97437cb)         |
 |      | from different edges.                    |          | neighbouring registers of the SoC.       |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 2.4  | The reset synchronizer asserts its       | high     | An aligning register after each          | +test=reset_clk, the reset runs  | runs pass (commit        |
-|      | output at any phase of the clock.        |          | synchronizer drives the synchronous      | from a random start state,       | 5183e2c), crossings      |
-|      | Registers with a synchronous reset       |          | resets of its domain. In clk the spine   | four-state reset simulation, the | check planned (layout)   |
-|      | sample that edge on different cycles, or |          | takes two registers to match the         | crossings check of the sign-off  |                          |
+|      | output at any phase of the clock.        |          | synchronizer drives the synchronous      | from a random start state,       | 5183e2c); crossings      |
+|      | Registers with a synchronous reset       |          | resets of its domain. In clk the spine   | four-state reset simulation, the | pass at both levels      |
+|      | sample that edge on different cycles, or |          | takes two registers to match the         | crossings check of the sign-off  | (commit 97437cb)         |
 |      | go metastable, and part of the logic     |          | register that each partition adds behind | command on the reset scheme      |                          |
 |      | runs for a cycle beside logic already in |          | its pin, so every clk register enters    |                                  |                          |
 |      | reset.                                   |          | reset on one edge.                       |                                  |                          |

@@ -44,3 +44,66 @@ gatesim       the spine's checks fired at the first edge,      the checks apply 
 mutants       five survivors in the partition's own draw       new bench runs, recorded with the mutants
 record        no recorded figures yet                          a run with --record once the others pass
 ============  ===============================================  ==============================================
+
+2. Second run
+=============
+
+The second run judged the partition with port buffers, exact extraction in
+routed repair and the setup margin. Structure and slack passed (setup at SS
++39.5 ps), but electrical failed on 8 input ports without a buffer, which
+repair had removed again, and on 161 scan enable pins over the slew limit
+at SS (worst 0.63 ns on ``load_slew11869/A``). ``repair_design
+-case_ports`` repairs only the net of the port itself, and the new port
+buffer had moved the scan enable tree behind it, where repair leaves a
+constant net with all its loads. The run was stopped before its last
+checks, since its database was being rebuilt. Placement now keeps every
+port buffer, buffers each ``scan_out`` port behind its chain, builds the
+scan enable tree with the case analysis lifted and holds that tree's
+buffers.
+
+3. Third run
+============
+
+The third run judged the database that the flow now builds (setup +34.6
+ps and hold +6.5 ps in the routing stage's own extraction). It took 33
+minutes with four jobs. The result is listed below.
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed
+           fail slew/func/SS: 32 pins over; worst u_compute.u_gather_buffer.u_hidden_gate_1.u_icg/SE 0.5 ns (at most 0.32)
+           fail slew/func/TT: 12 pins over; worst u_compute.u_gather_buffer.u_hidden_gate_1.u_icg/SE 0.3445 ns (at most 0.32)
+   ERROR record       runs/signoff.csv has no row for epn_part
+   SIGNOFF FAIL epn_part (not signed off): 26 passed; failed: electrical, record
+
+The 26 checks that passed include slack, clocks, gatesim at every start
+state, mutants (26 of 30 and 17 of 20), coverage, equivalence, crossings,
+DRC on its drawn windows and LVS against the cells' pins. Its main figures
+are listed below.
+
+==================================  ==================
+Figure                              Value
+==================================  ==================
+Setup at SS / TT / FF (func)        +39.5 / +141.3 / +183.8 ps
+Hold at FF / TT / SS (func)         +6.2 / +10.8 / +13.2 ps
+Clock latency and skew at SS        263.4 ps, 41.6 ps
+Port register skew                  19.0 ps
+Clock slew                          32.2 ps
+Power (workload)                    54.0 mW, 43.9 mW of it SRAM estimates
+Static IR drop, ideal supplies      2.2 mV (0.32%)
+Placed cells, registers             40,501, 10,787
+Cell area, utilization as counted   6,986 um2, 71.1%
+Wire                                479,945 um, 530,090 vias
+==================================  ==================
+
+The 32 pins over the slew limit are scan enable pins. The worst net,
+``net1441``, is driven by an INVx2 of the held tree over 216 um of wire
+with 15 loads. The tree was built and held at placement, where its wires
+were estimated, and the routing stage's own extraction found no pin over a
+limit, because the case analysis makes the net constant and the stage's
+checks skip it. The fix is to leave ``scan_en`` and ``test_mode`` free in
+the flow's constraints, so that every repair sees those nets, and to let
+sign-off's modes hold them by case analysis. That changes every stage of
+both levels and was not run in this pass. The item stays open in the
+pending list with its figure. The record check needs a run with
+``--record``, which was made for the main figures after this run.

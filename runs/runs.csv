@@ -25,3 +25,17 @@ part_cts_pin_strips,clock tree,3.4,0.0,5.0,,,6782
 part_groute_pin_strips,global route,-69.6,-311.6,-15.4,4,,
 part_route_pin_strips,detailed route,2.6,0.0,-6.1,4,41,
 top_place_pin_strips,placement,84.4,0.0,,,,3366.4
+part_route_cdf_gap,detailed route,27.7,0.0,5.7,0,2653,
+part_route_cdf_gap_east_strip,detailed route,18.4,0.0,3.5,0,151,
+part_route_eco_447_nets,detailed route,,,,,1194,
+part_route_weight_channel_20p752,detailed route,5.0,0.0,7.0,0,0,19122
+part_route_port_buffers,detailed route,43.0,0.0,6.6,0,0,
+part_route_held_scan_tree,detailed route,34.6,0.0,6.5,0,0,
+part_signoff_3,sign-off,39.5,0.0,6.2,,0,6986.4
+top_cts_clones,clock tree,-161.9,-10371.8,-53.6,,,
+top_cts_held_tree,clock tree,-244.9,-9785.3,5.1,,,
+top_cts_east_scan_ports,clock tree,-54.7,-164.2,6.4,,,
+top_cts_guides_removed,clock tree,3.3,0.0,5.0,0,,
+top_route_first,detailed route,102.9,0.0,5.8,0,0,
+top_route_spine_lead,detailed route,49.6,0.0,8.4,2,0,111066
+top_route_blocked_abstract,global route,-745.2,-252302.9,-24.4,1727,,

@@ -1,0 +1,13 @@
+name,figure,value
+epn_part,bench_anchor_cycles,512
+epn_part,bench_nonanchor_cycles,800
+epn_part,bench_slot_latency_cycles,6
+epn_part,cell_area_um2,6986.39
+epn_part,core_area_um2,26585.8
+epn_part,die_area_um2,26829
+epn_part,hold_slack_ns,0.00622
+epn_part,period_ns,0.943
+epn_part,power_mw,54.037
+epn_part,setup_slack_ns,0.039535
+epn_part,synth_cells,30459
+epn_part,wire_length_um,479945

@@ -1,0 +1,89 @@
+===========
+Top Routing
+===========
+
+1. Routing stage
+================
+
+The top routes signals on M2 to M7 over the partition views of the routed
+partition, with its M8 and M9 grid from the planned bumps. On global
+routes the stage repairs setup with a 10 ps margin and hold with 5 ps, then
+routes in detail, repairs on extracted wires and fills. The steps that
+changed it are listed below, each from the placed top with the scripts of
+that time.
+
+=========================================  ==============  ==============  ============
+Change                                     Edges over      Routed setup /  Pins over
+                                           after repair    hold (ps)       slew limit
+=========================================  ==============  ==============  ============
+repair_design on global routes             88              not routed      not routed
+Slew left to repair on routed wires        0               +102.9 / +5.8   66
+Scan enable and test_mode trees built      0               +47.5 / +6.4    158
+with the case analysis lifted, further
+rounds of routed repair
+Three rounds, ports and trees held         0               +20.7 / +7.6    122
+Spine padded 23.5 ps late (flow)           2               +49.6 / +8.4    223
+=========================================  ==============  ==============  ============
+
+repair_design on global routes added 15,759 buffers, most to sharpen the
+edges of 8,876 nets into or over the partitions, and they overflowed the
+channels between the partitions. Routed repair never brought the slew
+limits to zero: the worst pins are the four partitions' ``test_mode`` pins
+(up to 161% over in the stage's extraction), on a net that the case
+analysis makes constant, so repair does not see it, and the rest are signal
+pins up to about 30% over. The routing stage therefore ends without the
+limits check, and sign-off's electrical check judges them. The last row is
+the flow's top: 0 router markers, 845,938 um of wire and 111,066 um2 of
+design area.
+
+2. Partition abstract
+=====================
+
+The partition's abstract draws its M1 to M5 obstructions from the
+partition's own shapes, so the top router used the gaps between them. The
+routed picture shows M5 and M4 wires of the top over the inner halves of
+all four partitions, and the first whole sign-off run of the top found 5
+shorts in LVS and spacing errors against the partitions (Corner spacing and
+end-of-line rules on M3 to M5, for example at (210.888, 194.762) um inside
+``u_part0``). The partition owns M1 to M5 (Coppermine-EPN Specification,
+section 8.4), so those wires break the plan as well as the rules.
+
+A view with every layer from M1 to M5 blocked over the whole partition
+(``write_abstract_lef -bloat_occupied_layers``) was tried. The first global
+route then overflowed 4 edges, up to 157% at (217.7, 167.6) um at the inner
+corner of ``u_part0``, but the nets that had crossed the partitions on M5
+detoured round them: ``u_regs.reg_wdata[5]`` drove 63 fF and reached
+``u_part3`` 745 ps late at SS, and the repair that followed overflowed
+1,727 edges. The flow keeps the shape-drawn view for this pass, and the
+layer rule stays open. The spine band must carry the wires that now cross
+the partitions, which needs more band height or the partitions' pin groups
+spread further along their edges, and that is a floorplan change.
+
+3. Flat timing and clock
+========================
+
+The project's flat checks read both routed netlists with the stages' own
+extracted parasitics (each partition copy by its instance path). The tree
+of section 4 of the top tree record first left the spine registers' mean
+23.5 ps before the partition registers' at SS, since the routed clock wires
+of the top were faster than the tree stage's estimate, and the derated skew
+was 113.5 ps. With the spine padded that much later, both checks pass. The
+figures before and after are listed below.
+
+=========================================  ===================  ===================
+Figure at SS                               Spine balanced to    Spine 23.5 ps later
+                                           the estimate
+=========================================  ===================  ===================
+Flat setup, func (WNS)                     -1.7 ps              +25.0 ps
+Flat hold at FF, func and shift (WNS)      +6.5 ps              +6.5 ps
+Flat setup, shift (WNS)                    +2,367.6 ps          +2,363.1 ps
+Insertion, nominal / derated               507.1 / 532.4 ps     510.3 / 535.9 ps
+Skew, nominal / derated                    77.5 / 113.5 ps      49.6 / 85.7 ps
+Spine registers (min / mean / max)         429.5 / 457.5 /      460.8 / 479.6 /
+                                           478.4 ps             492.5 ps
+Partition registers (min / mean / max)     465.2 / 481.4 /      468.5 / 484.7 /
+                                           507.1 ps             510.3 ps
+=========================================  ===================  ===================
+
+At TT and FF the skew check passes with 67.6 and 59.2 ps derated. The
+sign-off command's own parasitics give the figures of the sign-off record.
