@@ -16,7 +16,7 @@ View       ``epn_part``                                     ``epn_top``
 =========  ===============================================  ===========================================
 GDS        layout                                           layout with the four partition copies merged
 LEF        abstract, pins on M5, obstructions on M1 to M5   abstract, signal pins on the die edges, power pins on M8 and M9
-Liberty    timing model at SS and FF                        timing model at SS and FF
+Liberty    timing model at SS, TT and FF                    timing model at SS and FF
 Netlist    routed, with scan                                routed, with scan, partitions as instances
 SPEF       parasitics at SS and FF                          parasitics at SS and FF
 SDC        port budgets in func and shift                   constraints in func and shift
@@ -39,16 +39,18 @@ external delay of the interface and must stay within the skew limit of 100 ps.
 ===========  ======================  =====  ============================================
 Interface    Neighbour               Clock  Port-register insertion delay
 ===========  ======================  =====  ============================================
-rANS lanes   rANS decoder            clk    planned 370 ps at SS
-Hyperprior   hyperprior source       clk    planned 370 ps at SS
-Latent       latent consumer         clk    planned 370 ps at SS
-AHB-Lite     fabric                  hclk   measured on the final layout
+rANS lanes   rANS decoder            clk    489 ps at SS, 328 ps at FF
+Hyperprior   hyperprior source       clk    489 ps at SS, 328 ps at FF
+Latent       latent consumer         clk    489 ps at SS, 328 ps at FF
+AHB-Lite     fabric                  hclk   not yet measured on the routed layout
 ===========  ======================  =====  ============================================
 
-The clk port registers are balanced with the rest of the tree, which is planned
-for a mean arrival of about 370 ps at SS against a budget of 595 ps. The
-figures measured on the final layout at SS and FF replace the planned value at
-hand-off. The hclk tree serves only the AHB slave and its half of the crossing.
+The clk port registers are balanced with the rest of the tree. The figures
+above are the mean arrival of the spine's registers in the flat clock check of
+the routed layouts, with the sign-off command's parasitics (the spine at SS
+runs from 468 to 500 ps, the partitions' registers from 477 to 519 ps). The
+plan was about 370 ps at SS against a budget of 595 ps. The layout is not yet
+signed off, so these figures can still move. The hclk tree serves only the AHB slave and its half of the crossing.
 
 
 3 Resets

@@ -9,13 +9,13 @@ The sign-off command's mutant check draws 30 mutants over every module and
 20 more in control logic, from the RTL of both levels, and runs the twelve
 testbench runs on each. The runs that decided something are listed below.
 
-=====  ==========  ==========================================  =============
-Run    Commit      Result                                      Survivors
-=====  ==========  ==========================================  =============
-1      6590269     every run failed with no mutant on          not drawn
-2      9b5bed1     29 of 30, 19 of 20 (16 lanes, patched copy) 2
-3      5183e2c     29 of 30, 20 of 20 (8 lanes)                1
-=====  ==========  ==========================================  =============
+=====  ==========  ===========================================  =============
+Run    Commit      Result                                       Survivors
+=====  ==========  ===========================================  =============
+1      6590269     every run failed with no mutant on           not drawn
+2      9b5bed1     29 of 30, 19 of 20 (16 lanes, patched copy)  2
+3      5183e2c     29 of 30, 20 of 20 (8 lanes)                 1
+=====  ==========  ===========================================  =============
 
 2. Run 1: the unmutated design failed
 =====================================
@@ -71,27 +71,27 @@ extends an existing run.
 Each other survivor was simulated with every run against the unmutated
 design. The findings are listed below.
 
-======  ==============================================  ===========================================
-Mutant  Change                                          Finding
-======  ==============================================  ===========================================
-5       offset table loader advances without a grant    outputs equal cycle for cycle: a word is
-                                                        wrong for at most 8 cycles after a host
-                                                        access, and the table is used hundreds of
-                                                        cycles after START
-14      bit 3 of ``credits_open`` stuck at 1            the CDF macros read on extra cycles whose
-                                                        data no register takes
-15      bit 7 of hidden channel 15 stuck at 0           hidden outputs are clamped to 0 to 127
-                                                        (Coppermine-EPN Specification, section
-                                                        3.2), so the bit is always 0
-96, 103 ``mem_pending`` or ``cdf_pending`` out of       each flag is read only with a ready that
-        reset at 1                                      needs a new access, which sets the flag
-105     START does not clear the index queue            at START the queue is already empty and
-                                                        the credits are back, and there is no abort
-28      the context window check waits 3 cycles per     data correct, handshakes of ``+test=widths``
-        tap, not 2                                      and ``+test=narrow`` one cycle later; the
-                                                        specification fixes no such cycle count, so
-                                                        no run fails on it
-======  ==============================================  ===========================================
+=======  ============================================  ============================================
+Mutant   Change                                        Finding
+=======  ============================================  ============================================
+5        offset table loader advances without a grant  outputs equal cycle for cycle: a word is
+                                                       wrong for at most 8 cycles after a host
+                                                       access, and the table is used hundreds of
+                                                       cycles after START
+14       bit 3 of ``credits_open`` stuck at 1          the CDF macros read on extra cycles whose
+                                                       data no register takes
+15       bit 7 of hidden channel 15 stuck at 0         hidden outputs are clamped to 0 to 127
+                                                       (Coppermine-EPN Specification, section
+                                                       3.2), so the bit is always 0
+96, 103  ``mem_pending`` or ``cdf_pending`` out of     each flag is read only with a ready that
+         reset at 1                                    needs a new access, which sets the flag
+105      START does not clear the index queue          at START the queue is already empty and
+                                                       the credits are back, and there is no abort
+28       the context window check waits 3 cycles per   data correct, handshakes of ``+test=widths``
+         tap, not 2                                    and ``+test=narrow`` one cycle later; the
+                                                       specification fixes no such cycle count, so
+                                                       no run fails on it
+=======  ============================================  ============================================
 
 Mutant 28 changes outputs and is not caught. Catching it would need a
 cycle-exact reference taken from the RTL rather than from the

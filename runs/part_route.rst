@@ -21,19 +21,19 @@ are repaired.
 
 The results of ``make part-cts`` on the current netlist are listed below.
 
-==========================================  =================
-Figure                                      Value
-==========================================  =================
-Insertion at SS, nominal                    313.0 to 339.4 ps
-Skew at SS, nominal                         26.4 ps
-Register arrival at SS (mean of early/late) 305.0 to 331.8 ps
-SRAM clock pins against the register mean  -8.2 to +2.6 ps
-Setup at SS, WNS / TNS                      +2.6 / 0.0 ps
-Hold at FF, WNS / TNS                       +6.5 / 0.0 ps
-Clock buffers added                         841
-Cells added by repair                       5,915
-Design area (SRAMs included)                18,945 um2 (73%)
-==========================================  =================
+============================================  =================
+Figure                                        Value
+============================================  =================
+Insertion at SS, nominal                      313.0 to 339.4 ps
+Skew at SS, nominal                           26.4 ps
+Register arrival at SS (mean of early/late)   305.0 to 331.8 ps
+SRAM clock pins against the register mean  -  8.2 to +2.6 ps
+Setup at SS, WNS / TNS                        +2.6 / 0.0 ps
+Hold at FF, WNS / TNS                         +6.5 / 0.0 ps
+Clock buffers added                           841
+Cells added by repair                         5,915
+Design area (SRAMs included)                  18,945 um2 (73%)
+============================================  =================
 
 Nearly all repair cells are hold buffers (5,934 inserted, 1,930 endpoints).
 Most sit on scan paths from one flop's QN to the next flop's SI, which
@@ -164,20 +164,20 @@ the saved route database with them placed 211,282 fillers and passed the
 placement check, in a scratch session. The results before and after the
 change are listed below.
 
-======================================  ==================  ==================
-Figure                                  Free placement      Pin-edge strips
-======================================  ==================  ==================
-Setup at SS after placement             +60.0 ps            +58.1 ps
-Setup at SS after the tree              +37.2 ps            +3.4 ps
-Hold at FF after the tree               +6.8 ps             +5.0 ps
-Edges over capacity, first global route 4                   4
-Setup at SS, first global route         -50.6 ps            -69.6 ps
-Setup at SS, repaired global route      +25.3 ps            +2.6 ps
-Hold at FF, repaired global route       +0.4 ps             -6.1 ps
-Router markers left                     1,232 (7 rounds)    41 (12 rounds)
-Edges over capacity before the router   2                   4
-Signal and clock wire                   491,158 um          478,583 um
-======================================  ==================  ==================
+=======================================  ================  ===============
+Figure                                   Free placement    Pin-edge strips
+=======================================  ================  ===============
+Setup at SS after placement              +60.0 ps          +58.1 ps
+Setup at SS after the tree               +37.2 ps          +3.4 ps
+Hold at FF after the tree                +6.8 ps           +5.0 ps
+Edges over capacity, first global route  4                 4
+Setup at SS, first global route          -50.6 ps          -69.6 ps
+Setup at SS, repaired global route       +25.3 ps          +2.6 ps
+Hold at FF, repaired global route        +0.4 ps           -6.1 ps
+Router markers left                      1,232 (7 rounds)  41 (12 rounds)
+Edges over capacity before the router    2                 4
+Signal and clock wire                    491,158 um        478,583 um
+=======================================  ================  ===============
 
 The setup slack after the tree fell from +37.2 to +3.4 ps with the new
 placement. The worst path was not examined.
@@ -192,23 +192,23 @@ from the floorplan on in a scratch folder with the netlist of section 3 and
 the stage scripts of this record, except the last, which worked on the
 routed database of section 3.3. Their results are listed below.
 
-==========================  =========  =========  ==========  =============================
-Change                      CTS WNS    Repaired   Markers     Where the markers lay
-                            (ps)       WNS (ps)   left
-==========================  =========  =========  ==========  =============================
-A: CDF macros 2.16 um       +27.7      +27.7      2,653 after north CDF pin edges, (142 to
-apart                                             6 rounds    146, 88 to 91) um and (172.8,
-                                                              89.5) um
-B: A and a 4 um pin strip   +33.9      +18.4      151 after   mouth of the 16 um weight
-on the east CDF column                            10 rounds   channel, (15 to 35, 35 to 45) um
-C: wires of the 447 short   not run    not run    1,194       spread over the CDF channel
+============================  =========  =========  ===========  ================================
+Change                        CTS WNS    Repaired   Markers      Where the markers lay
+                              (ps)       WNS (ps)   left
+============================  =========  =========  ===========  ================================
+A: CDF macros 2.16 um         +27.7      +27.7      2,653 after  north CDF pin edges, (142 to
+apart                                               6 rounds     146, 88 to 91) um and (172.8,
+                                                                 89.5) um
+B: A and a 4 um pin strip     +33.9      +18.4      151 after    mouth of the 16 um weight
+on the east CDF column                              10 rounds    channel, (15 to 35, 35 to 45) um
+C: wires of the 447 short     not run    not run    1,194        spread over the CDF channel
 nets near the 41 markers
 destroyed and routed again
-D: B and the weight channel +30.4      +6.5       0 after     none
-widened by 4.752 um to                            12 rounds
+D: B and the weight channel   +30.4      +6.5       0 after      none
+widened by 4.752 um to                              12 rounds
 20.752 um (outline 214.152
 x 125.280 um)
-==========================  =========  =========  ==========  =============================
+============================  =========  =========  ===========  ================================
 
 In B, a second call of the router on the 151 markers went from 104 to 815
 and then 773 markers before it was stopped, so such a call stays out of the

@@ -42,10 +42,13 @@ design area.
 The partition's abstract draws its M1 to M5 obstructions from the
 partition's own shapes, so the top router used the gaps between them. The
 routed picture shows M5 and M4 wires of the top over the inner halves of
-all four partitions, and the first whole sign-off run of the top found 5
-shorts in LVS and spacing errors against the partitions (Corner spacing and
-end-of-line rules on M3 to M5, for example at (210.888, 194.762) um inside
-``u_part0``). The partition owns M1 to M5 (Coppermine-EPN Specification,
+all four partitions. The top's sign-off found 4 shorts in LVS, 16,598
+routing rule violations (14,241 of them shorts against the partitions'
+obstructions on M2 to M5, for example at (210.888, 194.762) um inside
+``u_part0``) and DRC errors on 17 rules, among them 12,760 markers of 'M4
+may not bend' where top and partition wires on M4 overlap. The grid's vias
+from M3 to M6 land in the same gaps (8 shorts of VDD and VSS to the
+obstructions). The partition owns M1 to M5 (Coppermine-EPN Specification,
 section 8.4), so those wires break the plan as well as the rules.
 
 A view with every layer from M1 to M5 blocked over the whole partition
