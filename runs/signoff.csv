@@ -11,3 +11,11 @@ epn_part,power_mw,54.037
 epn_part,setup_slack_ns,0.039535
 epn_part,synth_cells,30459
 epn_part,wire_length_um,479945
+epn_top,bench_anchor_cycles,512
+epn_top,bench_nonanchor_cycles,800
+epn_top,bench_slot_latency_cycles,6
+epn_top,hold_slack_ns,0.005156
+epn_top,period_ns,0.943
+epn_top,power_mw,223.254
+epn_top,setup_slack_ns,0.053546
+epn_top,synth_cells,11210
