@@ -6,7 +6,7 @@ Coppermine-EPN Integration Notes
 ================
 
 Coppermine-EPN is delivered as one hard block, ``epn_top``, with the four
-copies of the partition ``epn_part`` inside it. The die is 453.912 x 302.400 um
+copies of the partition ``epn_part`` inside it. The die is 453.912 x 312.120 um
 (Coppermine-EPN Specification, section 8). The views below are built from the
 final layout of each level by the top-level Makefile. The corners are SS (0.63
 V, 100 C) and FF (0.77 V, 0 C).

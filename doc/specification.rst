@@ -469,38 +469,41 @@ settings alone move the count by half. The size is held by the choice of
 8.1 Top level
 -------------
 
-The top is a landscape die close to 3:2. The partitions fill the four
-quadrants, a spine band runs across the middle, a plain channel separates the
-west and east copies, and a margin ring holds the port registers and lane
-registers. The sizes follow from the partition outline of section 8.2 and the
-placement grid of section 8.3 (0.432 um in x, 0.54 um in y). The west margin
-is 8 um rounded down to the grid, the east copies lie at the first grid point
-at least 10 um beyond the west copies, and the east margin equals the west. The
-die height is the row pair nearest two thirds of the width. The south and north
-margins share what a 30 um spine band leaves, rounded down to the grid, and the
-spine band takes the rest. The sizes are listed below.
+The top is a landscape die. The partitions fill the four quadrants, a spine
+band runs across the middle, a plain channel separates the west and east
+copies, and a margin ring holds the port registers and lane registers. The
+sizes follow from the partition outline of section 8.2 and the placement grid
+of section 8.3 (0.432 um in x, 0.54 um in y). The west margin is 8 um rounded
+down to the grid, the east copies lie at the first grid point at least 10 um
+beyond the west copies, and the east margin equals the west. The south and
+north margins are 8 um rounded up to the grid. The spine band is 45 um rounded
+up to the grid, because it carries every wire between the partition pins and
+the spine logic below M6, while the partitions own M1 to M5 over their whole
+outlines. A band of 30.24 um overflowed global routing at the inner ends of
+the partitions once their abstract blocked those layers. The sizes are listed
+below.
 
 =====================  ==========  ==========
 Item                   x (um)      y (um)
 =====================  ==========  ==========
-Margin                 7.776       10.800
+Margin                 7.776       8.100
 Partition              214.152     125.280
-Channel or spine band  10.056      30.240
+Channel or spine band  10.056      45.360
 Partition              214.152     125.280
-Margin                 7.776       10.800
-Die                    453.912     302.400
+Margin                 7.776       8.100
+Die                    453.912     312.120
 =====================  ==========  ==========
 
-The aspect ratio is 1.501. The instances are placed as follows, with the origin
+The aspect ratio is 1.454. The instances are placed as follows, with the origin
 at the lower left corner of each placed copy.
 
 =========  ========  ===========  =========  =======
 Instance   Quadrant  Orientation  x (um)     y (um)
 =========  ========  ===========  =========  =======
-u_part0    NW        R0           7.776      166.320
-u_part1    NE        MY           231.984    166.320
-u_part2    SW        MX           7.776      10.800
-u_part3    SE        R180         231.984    10.800
+u_part0    NW        R0           7.776      178.740
+u_part1    NE        MY           231.984    178.740
+u_part2    SW        MX           7.776      8.100
+u_part3    SE        R180         231.984    8.100
 =========  ========  ===========  =========  =======
 
 The hyperprior port, the AHB-Lite port, the resets and the test ports are on
@@ -567,7 +570,8 @@ um modulo 0.048 (section 8.3). The keep-outs are counted inside the core and
 merged where macros abut. That width routed with markers left at the mouth of
 the 16 um weight channel, so W was raised by 4.752 um (eleven steps of the
 0.432 um grid of section 8.3), all given to the weight channel, to 214.152 um.
-The die then grows to 453.912 x 302.400 um at the same aspect ratio.
+The die then grew to 453.912 x 302.400 um at the same aspect ratio, and to
+453.912 x 312.120 um with the wider spine band of section 8.1.
 
 ==========================================  ============
 Item                                        Area (um2)

@@ -38,6 +38,7 @@ set tree_built [llength [$block getInsts]]
 # exists once the tree is built.
 set ::clock_tree_built 1
 read_sdc $part_sdc
+free_test_ports
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

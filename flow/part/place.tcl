@@ -51,15 +51,36 @@ foreach inst [$block getInsts] {
 }
 puts [format "place: %d SRAM pin edges kept %.1f um clear" [llength $pin_blockages] $pin_clearance]
 
+# The north CDF macros' pin edges meet the channel's busiest stretch, where
+# the router left markers on a global route without overflow. Cells there
+# are held to half density over the first 25 um of each macro.
+set crowded_macros {*u_cdf1* *u_cdf3*}
+set crowded_width  8.0
+set crowded_height 25.0
+foreach inst [$block getInsts] {
+    set crowded 0
+    foreach pattern $crowded_macros {
+        if {[string match $pattern [$inst getName]]} { set crowded 1 }
+    }
+    if {!$crowded} continue
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    if {[$inst getOrient] eq "MY"} {
+        set x0 [expr {[$box xMax] / double($dbu)}]
+        set x1 [expr {$x0 + $crowded_width}]
+    } else {
+        set x1 [expr {[$box xMin] / double($dbu) - $pin_clearance}]
+        set x0 [expr {$x1 - $crowded_width}]
+    }
+    lappend pin_blockages [create_blockage -region [list $x0 $y0 $x1 [expr {$y0 + $crowded_height}]] -max_density 50]
+}
+
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# Every port that switches gets a buffer of its own. buffer_ports leaves out
-# the ports under case analysis, so scan_en gets its buffer by hand.
-# test_mode has no load in the partition.
+# Every port that switches gets a buffer of its own. test_mode has no load
+# in the partition.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$block findBTerm scan_en] getNet] \
-    -buffer_name scan_en_port_buffer -net_name scan_en_port_net
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -183,35 +204,8 @@ puts "place: $count spare cells at ([expr {$spare_x / double($dbu)}], [expr {$sp
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
-# The scan enable tree is constant under the mode's case analysis, and
-# repair leaves such nets with all their loads, which sign-off then found
-# up to 0.63 ns slow at SS. repair_design therefore sees scan_en as an
-# ordinary net.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
-
-# Later repairs see a net under case analysis as constant and took buffers
-# out of its tree, so a tree built here is kept.
-proc hold_buffer_tree {net} {
-    set held 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        if {![$inst isDoNotTouch]} {
-            $inst setDoNotTouch true
-            incr held
-        }
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { incr held [hold_buffer_tree [$out getNet]] }
-        }
-    }
-    return $held
-}
-set held [hold_buffer_tree [[$block findBTerm scan_en] getNet]]
-puts "place: $held buffers held on the scan_en tree"
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

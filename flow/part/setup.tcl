@@ -47,7 +47,21 @@ proc read_timing_views {} {
 proc read_constraints {} {
     global platform part_sdc
     read_sdc $part_sdc
+    free_test_ports
     source $platform/setRC.tcl
+}
+
+# The modes hold scan_en and test_mode by case analysis, and repair sees a
+# net under case analysis as constant: it left the scan enable tree with
+# all its loads, which sign-off then found up to 0.50 ns slow at SS. The
+# layout therefore times both as ordinary inputs, so that repair buffers
+# their trees and the shift paths get hold repair as well. They change only
+# between shift and capture, so their trees get the whole period rather
+# than the port budget, which would leave 0.38 ns for 3,000 scan enables.
+proc free_test_ports {} {
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    set_input_delay {*}[at_mean_arrival clk] -max 0 $test_ports
 }
 
 # ----------------------------------------------------------------------------

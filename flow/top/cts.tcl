@@ -232,6 +232,7 @@ set tree_built [llength [$block getInsts]]
 # so the clock layer is set once more behind it.
 set ::clock_tree_built 1
 read_sdc $top_sdc
+free_test_ports
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_layer
 estimate_parasitics -placement

@@ -63,16 +63,16 @@ if {![on_step [expr {$part_width - 0.024}] $m5_pitch]} {
 # Partition origins lie on multiples of 0.432 um in x, the common multiple of
 # the 0.054 um site and the M5 pitch, and of 0.54 um (two rows) in y. The
 # core starts one such step in, so both grids count from the core edge too.
-# The margins round down onto these grids, the die height is the nearest
-# row pair to a 3:2 outline, and the spine takes the rest, at least 30 um.
+# The margins round up onto these grids. The spine band carries every wire
+# between the partitions' pins and the spine below M6, since the partitions
+# own M1 to M5 over their outlines.
 set site_width   0.054
 set row_height   0.27
 set x_step       0.432
 set y_step       0.54
 set margin       8.0
 set channel     10.0
-set spine_least 30.0
-set aspect       1.5
+set spine_band  45.0
 
 set core_left   $x_step
 set core_bottom $y_step
@@ -81,10 +81,10 @@ set west_x      [snap_down $margin $x_step]
 set east_x      [snap_up [expr {$west_x + $part_width + $channel}] $x_step]
 set die_width   [expr {$east_x + $part_width + $west_x}]
 
-set die_height  [snap_near [expr {$die_width / $aspect}] $y_step]
-set south_y     [snap_down [expr {($die_height - 2 * $part_height - $spine_least) / 2}] $y_step]
-set north_y     [expr {$die_height - $south_y - $part_height}]
-set spine       [expr {$north_y - $south_y - $part_height}]
+set south_y     [snap_up $margin $y_step]
+set spine       [snap_up $spine_band $y_step]
+set north_y     [expr {$south_y + $part_height + $spine}]
+set die_height  [expr {$north_y + $part_height + $south_y}]
 
 set core_right  [expr {$die_width  - $core_left}]
 set core_top    [expr {$die_height - $core_bottom}]
@@ -164,6 +164,14 @@ foreach {name orient} $copies {
         [expr {[$box xMin] / double($dbu) - $part_halo}] [expr {[$box yMin] / double($dbu) - $part_halo}] \
         [expr {[$box xMax] / double($dbu) + $part_halo}] [expr {[$box yMax] / double($dbu) + $part_halo}]]
 }
+
+# The channels between the partitions are left to wires. Filled with spine
+# logic by the placer, the channel north of the band took the band's
+# overflow and its nets went round over u_part1.
+set channel_west [expr {$west_x + $part_width + $part_halo}]
+set channel_east [expr {$east_x - $part_halo}]
+create_blockage -soft -region [list $channel_west $core_bottom $channel_east [expr {$south_y + $part_height}]]
+create_blockage -soft -region [list $channel_west $north_y $channel_east $core_top]
 
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R \

@@ -52,8 +52,12 @@ if {[info exists ::env(PART_SPEF)] && $::env(PART_SPEF) ne ""} {
 # ----------------------------------------------------------------------------
 write_timing_model -library_name epn_part_$corner -cell_name epn_part $views_dir/epn_part_$corner.lib
 
+# The partition owns M1 to M5 over its whole outline, so the abstract blocks
+# every layer that it uses there, and the top reaches the pins from the
+# spine side. An abstract drawn from the partition's own shapes left gaps
+# that the top's router and grid took, which shorted in the merged layout.
 if {$corner eq "SS"} {
-    write_abstract_lef $views_dir/epn_part.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/epn_part.lef
 }
 
 puts "part_views: $corner view of $part_db, clock tree [expr {$tree_built ? "built" : "ideal"}]"

@@ -17,20 +17,14 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# buffer_ports leaves out the ports under case analysis, so scan_en and
-# test_mode get theirs by hand.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-foreach port {scan_en test_mode} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$block findBTerm $port] getNet] \
-        -buffer_name ${port}_port_buffer -net_name ${port}_port_net
-}
 
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 set place_density 0.60
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -74,37 +68,8 @@ foreach group [$block getGroups] {
     if {$region ne "NULL"} { odb::dbRegion_destroy $region }
 }
 
-# The nets of scan_en and test_mode are constant under the mode's case
-# analysis, and repair leaves such nets with all their loads. Routed, the
-# test_mode wire to the four partitions then reached an 820 ps slew, so
-# repair_design sees both as ordinary nets.
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-# Later repairs see a net under case analysis as constant and took buffers
-# out of its tree, so the trees built here are kept.
-proc hold_buffer_tree {net} {
-    set held 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        if {![$inst isDoNotTouch]} {
-            $inst setDoNotTouch true
-            incr held
-        }
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { incr held [hold_buffer_tree [$out getNet]] }
-        }
-    }
-    return $held
-}
-foreach port {scan_en test_mode} {
-    set held [hold_buffer_tree [[$block findBTerm $port] getNet]]
-    puts "place: $held buffers held on the $port tree"
-}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -52,7 +52,20 @@ proc read_constraints {} {
     global platform top_sdc
     set ::SIGNOFF_MODE func
     read_sdc $top_sdc
+    free_test_ports
     source $platform/setRC.tcl
+}
+
+# The modes hold scan_en and test_mode by case analysis, and repair sees a
+# net under case analysis as constant. Routed, the test_mode wire to the
+# four partitions reached 0.85 ns of slew at SS, so the layout times both
+# as ordinary inputs, and repair buffers their trees. They change only
+# between shift and capture, so their trees get the whole period.
+proc free_test_ports {} {
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    set_input_delay {*}[at_mean_arrival clk] -max 0 $test_ports
+    set_input_delay {*}[at_mean_arrival clk] -min 0 $test_ports
 }
 
 # ----------------------------------------------------------------------------
