@@ -244,7 +244,63 @@ Signal and clock wire                   504,123 um
 Design area (SRAMs included)            19,122 um2 (72%)
 ======================================  ====================
 
-6. Not checked
+6. Test ports left free
+=======================
+
+The partition's third sign-off run failed electrical on 32 scan enable pins
+over the slew limit at SS (0.50 ns against 0.32 ns). Both modes hold
+``scan_en`` and ``test_mode`` by case analysis, so every repair after
+placement took the scan enable tree as constant and left its loads as the
+clock tree and the router moved them. The layout now lifts the case analysis
+on both ports after each reading of the SDC, so repair buffers their trees
+and the shift paths get hold repair. The sign-off modes still hold them.
+
+Timed at the port budget of 566 ps, the scan enable paths then missed setup
+at the clock-tree stage by 8.8 ps (``u_lookup.u_queue.g_entry[12].u_gate.u_icg/SE``).
+Both ports change only between shift and capture, so the layout gives their
+trees the whole period (input delay 0 from the registers' mean clock
+arrival). The clock-tree stage then met setup by 23.7 ps and hold by 6.9 ps.
+
+7. North CDF pin edges
+======================
+
+With the test ports free, the placement moved a little, and the detailed
+router ended with 18 markers (corner and cut spacing on M2 to M4) in two
+places, beside the pin edge of ``u_cdf1`` at (147.0, 87.6) um and beside
+that of ``u_cdf3`` at (176.9 to 180.3, 87.7 to 90.7) um. Global routing had
+no overflow there. Four steps were tried from that layout.
+
+=========================================  ================================
+Step                                       Result
+=========================================  ================================
+A further call of the detailed router      17 markers
+Global routing capacity 20% lower on M2    372 edges over capacity: the
+to M5 in 5 um strips at both pin edges     strips were already full
+Wires of the 16 nets at the markers        221 markers after the router's
+removed and routed again                   own rounds
+Cells held to 50% density over 8 x 25 um   0 markers
+beside both north pin edges, in global
+placement only
+=========================================  ================================
+
+The last step stays in the flow. The route results of the rebuilt partition
+are listed below.
+
+======================================  ====================
+Figure                                  Value
+======================================  ====================
+Edges over capacity, global route       0
+Setup at SS, first global route         -105.2 ps
+Setup / hold, repaired global route     +25.9 / +7.1 ps
+Router markers left                     0
+Setup at SS, extracted                  +39.5 ps
+Hold at FF, extracted                   +6.6 ps
+Pins over a limit after repair          0 (113 before the first round)
+Signal and clock wire                   499,548 um
+Design area (SRAMs included)            19,019 um2 (72%)
+======================================  ====================
+
+8. Not checked
 ==============
 
 The window density rules of M5 are held by no step of the router and stay

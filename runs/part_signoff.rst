@@ -107,3 +107,51 @@ sign-off's modes hold them by case analysis. That changes every stage of
 both levels and was not run in this pass. The item stays open in the
 pending list with its figure. The record check needs a run with
 ``--record``, which was made for the main figures after this run.
+
+4. Fourth run
+=============
+
+The fourth run took the partition rebuilt from the floorplan with the test
+ports free in the layout and the density cap at the north CDF pin edges
+(run record Partition Routing, sections 6 and 7). No pin was over a limit
+any more, so the electrical check failed only on its stale pending row, and
+the record check on three figures that the earlier record lacked and a
+wire length 4% above the recorded one.
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 179 s
+           fail pending/slew/*: nothing fails under the pending row epn_part:electrical:slew/*: remove the row
+   FAIL  record       12 of 14 items passed, 0 s
+           fail wire_length_um: 4.9922e+05, recorded as 4.7994e+05 (within 9.6e+03)
+
+5. Fifth run
+============
+
+With the pending row removed, the whole run was repeated with ``--record``
+on the same layout, and the partition is signed off.
+
+.. code-block:: text
+
+   SIGNOFF PASS epn_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its main figures are listed below, beside those of the third run.
+
+==================================  ==================  ==================
+Figure                              Third run           Fifth run
+==================================  ==================  ==================
+Setup at SS / TT / FF (func)        +39.5 / +141.3 /    +46.5 / +156.8 /
+                                    +183.8 ps           +189.4 ps
+Hold at FF / TT / SS (func)         +6.2 / +10.8 /      +5.3 / +15.5 /
+                                    +13.2 ps            +27.8 ps
+Pins over the slew limit at SS      32                  0
+Clock latency and skew at SS        263.4 ps, 41.6 ps   270.1 ps, 25.8 ps
+Port register skew                  19.0 ps             10.9 ps
+Clock slew                          32.2 ps             31.1 ps
+Power (workload)                    54.0 mW             54.3 mW
+Static IR drop, ideal supplies      0.32%               0.26%
+Placed cells, registers             40,501, 10,787      41,173, 10,787
+Cell area, utilization as counted   6,986 um2, 71.1%    7,090 um2, 71.5%
+Wire                                479,945 um          499,217 um
+Mutants caught                      26 of 30, 17 of 20  26 of 30, 17 of 20
+==================================  ==================  ==================

@@ -39,3 +39,11 @@ top_cts_guides_removed,clock tree,3.3,0.0,5.0,0,,
 top_route_first,detailed route,102.9,0.0,5.8,0,0,
 top_route_spine_lead,detailed route,49.6,0.0,8.4,2,0,111066
 top_route_blocked_abstract,global route,-745.2,-252302.9,-24.4,1727,,
+part_route_free_test_ports,repaired global route (detailed route stopped),27.4,0.0,-1.0,1,18,
+part_route_cdf_density,detailed route,39.5,0.0,6.6,0,0,19019
+top_gr_blocked_band45,global route,-840.1,,,1,,
+top_gr_blocked_band60,global route,-642.3,,,0,,
+top_gr_blocked_band45_routability,global route,-274.2,,,0,,
+top_route_band45_channels,detailed route,27.5,0.0,6.5,0,0,111837
+top_route_band45_centre60,detailed route,11.2,0.0,8.2,0,0,112076
+top_route_blocked_band45,detailed route,17.3,0.0,6.8,0,0,111852

@@ -57,10 +57,8 @@ route then overflowed 4 edges, up to 157% at (217.7, 167.6) um at the inner
 corner of ``u_part0``, but the nets that had crossed the partitions on M5
 detoured round them: ``u_regs.reg_wdata[5]`` drove 63 fF and reached
 ``u_part3`` 745 ps late at SS, and the repair that followed overflowed
-1,727 edges. The flow keeps the shape-drawn view for this pass, and the
-layer rule stays open. The spine band must carry the wires that now cross
-the partitions, which needs more band height or the partitions' pin groups
-spread further along their edges, and that is a floorplan change.
+1,727 edges. The first full pass kept the shape-drawn view. Section 4
+gives the floorplan that routes with the blocked view.
 
 3. Flat timing and clock
 ========================
@@ -90,3 +88,69 @@ Partition registers (min / mean / max)     465.2 / 481.4 /      468.5 / 484.7 /
 
 At TT and FF the skew check passes with 67.6 and 59.2 ps derated. The
 sign-off command's own parasitics give the figures of the sign-off record.
+
+4. Blocked abstract and spine band
+==================================
+
+The partition abstract now blocks M1 to M5 over the whole outline
+(``write_abstract_lef -bloat_occupied_layers``), so every wire between the
+spine and a partition pin runs in the spine band below M6, or over the
+partitions on M6 and M7. With the 30.24 um band of the first pass, global
+routing detoured the nets round the crowded inner ends of the partitions
+(``u_regs.reg_wdata[5]`` drove 63 fF) and the repair overflowed. The global
+routes of the placed trials below were read as maps of track use per 0.57
+um cell, each layer against its own track count, and by the worst paths.
+
+===================================  ==========  ==============  ===========
+Trial, from the placed top           Band (um)   Cells over 90%  Setup at SS
+                                                 of tracks, H/V  on global
+                                                                 routes (ps)
+===================================  ==========  ==============  ===========
+Blocked abstract, first floorplan    30.24       9,618 / 6,924   -745.2
+Band widened                         45.36       5,714 / 4,331   -840.1
+Band widened further                 60.48       4,861 / 3,661   -642.3
+45.36 um band, placement sees        45.36       4,566 / 1,922   -274.2
+routes
+===================================  ==========  ==============  ===========
+
+The maps showed the band's middle rows half empty even at 30.24 um; the
+crowding sat at the band's edges next to the inner pin groups and in the
+channel north of the band, where the placer had put spine logic (the
+register-file bit ``u_regs.reg_addr[1]`` had its inverter 35 um north in the
+channel, and the net between them went round over ``u_part1``). A taller
+band alone left the worst paths where they were. The layout therefore takes
+a 45.36 um band, routability-driven placement and soft blockages over both
+channels, which keep the placer out and let repair buffers in. The routed
+trials:
+
+=========================================  ==============  ==============  ============
+Routed trial, old partition views          Setup / hold    Setup / hold    Router
+                                           repaired on     extracted (ps)  markers
+                                           global routes
+=========================================  ==============  ==============  ============
+Band 45.36 um, routability, channels       -9.1 / +4.6     +27.5 / +6.5    0
+The same, centre guide 60 um wide          -28.0 / +2.2    +11.2 / +8.2    0
+=========================================  ==============  ==============  ============
+
+The first trial's layout passed the sign-off command's routing check (0
+rule violations, 0 shorts) and its electrical check (worst slew 0.207 ns
+at SS against 0.32 ns), with the test ports free in the layout as in the
+partition. The wider centre guide lost 16 ps, so the guide stays 40 um wide.
+The flow rebuilt from the floorplan on the new partition views gave the
+figures below.
+
+=========================================  ====================
+Figure                                     Value
+=========================================  ====================
+Die                                        453.912 x 312.120 um
+Setup at SS, placement                     -128.0 ps
+Setup at SS, clock tree                    -68.1 ps
+Setup / hold, first global route           -111.9 / -27.2 ps
+Setup / hold, repaired global route        +4.0 / -0.2 ps
+Edges over capacity                        0
+Router markers left                        0
+Setup at SS, extracted                     +17.3 ps
+Hold at FF, extracted                      +6.8 ps
+Signal and clock wire                      1,142,377 um
+Design area (partitions included)          111,852 um2
+=========================================  ====================
