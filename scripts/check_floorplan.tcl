@@ -292,6 +292,7 @@ if {[llength $above] > 10} {
 # Scan chains
 # ----------------------------------------------------------------------------
 # From a net, the scan inputs and ports reached through buffers and inverters.
+# Repair may use a clock inverter (CKINVDC) on a data net too.
 proc chain_loads {net} {
     set loads {}
     set todo [list $net]
@@ -305,7 +306,7 @@ proc chain_loads {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend loads [list flop $inst]
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] }
                 }
