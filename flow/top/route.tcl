@@ -64,11 +64,13 @@ report_slack "global route"
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# Setup is repaired 10 ps past zero, as in the partition. Slew is left to
-# the repair on routed wires: on global routes repair_design added 15,759
-# buffers, most to sharpen the edges of nets into or over the partitions,
-# and they overflowed the channels between them.
-set setup_margin 10
+# Setup is repaired 30 ps past zero. Flat timing across both levels read the
+# hyperprior paths into u_part3 22 ps worse than the top's own timing on the
+# partition views (-4.8 ps against +17.3 ps), so the top keeps that much
+# more in hand. Slew is left to the repair on routed wires: on global routes
+# repair_design added 15,759 buffers, most to sharpen the edges of nets into
+# or over the partitions, and they overflowed the channels between them.
+set setup_margin 30
 set hold_margin   5
 
 repair_timing -setup -setup_margin $setup_margin
