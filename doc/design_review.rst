@@ -42,9 +42,9 @@ passed.
 |      |                                          |          | ERROR.                                   |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 1.4  | About 280 ps of each clock path lies     | high     | The nominal spread is budgeted at 70 ps  | insertion and skew check,        | passes on the routed     |
-|      | below the common trunk. The 5% derates   |          | (40 in a partition, 5 at the branches,   | nominal and derated at each      | layouts: 49.6 ps nominal,|
-|      | add 28 ps, and a nominal spread of 90 ps |          | 25 between spine and partitions), with   | corner                           | 85.7 ps derated at SS    |
-|      | becomes 118 ps.                          |          | 28 ps for the derates.                   |                                  | (commit 97437cb)         |
+|      | below the common trunk. The 5% derates   |          | (40 in a partition, 5 at the branches,   | nominal and derated at each      | layouts: 43.5 ps nominal,|
+|      | add 28 ps, and a nominal spread of 90 ps |          | 25 between spine and partitions), with   | corner                           | 80.7 ps derated at SS    |
+|      | becomes 118 ps.                          |          | 28 ps for the derates.                   |                                  | (commit 7fd2cbc)         |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 1.5  | A scale clamped to signed 16 bits has    | medium   | Scales clamp to unsigned 16 bits. A      | model checks, +test=extremes     | passes (commit 5183e2c)  |
 |      | its leading one at bit 14 at most, and   |          | scale below 2 maps to 0, missing bits    |                                  |                          |
@@ -69,18 +69,18 @@ passed.
 |      | last position of an image.               |          |                                          |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 1.9  | M5 tracks lie at 0.012 + 0.048k um. With | medium   | All partition signal pins on M5, with    | floorplan and scan check on      | pins pass; the top       |
-|      | a partition width that is a multiple of  |          | the width and the origins chosen so that | every pin of each copy, top      | routes with no router    |
-|      | 0.144 um, every pin of the MY and R180   |          | X0 + W is 0.024 um modulo 0.048.         | routing with no off-grid access  | marker, but sign-off     |
-|      | copies lands 24 nm off track.            |          |                                          |                                  | routing is open (pending)|
+|      | a partition width that is a multiple of  |          | the width and the origins chosen so that | every pin of each copy, top      | routing passes sign-off  |
+|      | 0.144 um, every pin of the MY and R180   |          | X0 + W is 0.024 um modulo 0.048.         | routing with no off-grid access  | with 0 violations and 0  |
+|      | copies lands 24 nm off track.            |          |                                          |                                  | shorts (commit 7fd2cbc)  |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 1.10 | 3,030 clk flops and 40 hclk flops give   | medium   | ceil(n_clk/280) + ceil(n_hclk/280)       | floorplan and scan check, scan   | passes on the placed     |
 |      | 11 chains by the total. One chain is     |          | chains at each level, 39 in a partition  | shift simulation                 | netlists, all 172 chains |
 |      | hclk only, so 10 chains carry 3,030      |          | and 15 + 1 in the spine.                 |                                  | (commit 07791d5)         |
 |      | flops at 303 each.                       |          |                                          |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
-| 1.11 | Cells over the core less macros gives    | medium   | The specification defines utilization as | floorplan and scan check, seen   | 49.2% at placement,      |
-|      | 53%, while the sign-off figure, which    |          | placement density and reports both       | to fail on bad inputs, in CI and | 52.0% routed, sign-off   |
-|      | counts the macros, is far higher for the |          | figures.                                 | the full sign-off                | 71.1% (commit 97437cb)   |
+| 1.11 | Cells over the core less macros gives    | medium   | The specification defines utilization as | floorplan and scan check, seen   | 52.8% routed, sign-off   |
+|      | 53%, while the sign-off figure, which    |          | placement density and reports both       | to fail on bad inputs, in CI and | 71.5% (commit 7fd2cbc)   |
+|      | counts the macros, is far higher for the |          | figures.                                 | the full sign-off                |                          |
 |      | same outline.                            |          |                                          |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 1.12 | The size check allows 1.5 times the cell | high     | None. The limit is a ceiling on the      | synthesis records in runs/ at    | answered by the          |
@@ -101,16 +101,16 @@ passed.
 |      | latent is then off by 4096 before        |          |                                          |                                  |                          |
 |      | saturation, and 127 becomes -128.        |          |                                          |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
-| 2.3  | Port delays counted from the clock pin   | high     | Port delays count from the mean clk      | port budgets and port skew in    | partition port skew 19.0 |
-|      | ignore the insertion delay of about 370  |          | arrival at the port registers of the     | the sign-off command, flat       | ps, clocks check passes; |
-|      | ps to the port registers, and the block  |          | block, and the integration notes publish | timing, insertion and skew check | flat timing passes       |
-|      | and the SoC then time the same interface |          | that insertion delay for the             |                                  | (commit 97437cb)         |
+| 2.3  | Port delays counted from the clock pin   | high     | Port delays count from the mean clk      | port budgets and port skew in    | partition port skew 10.9 |
+|      | ignore the insertion delay of about 370  |          | arrival at the port registers of the     | the sign-off command, flat       | ps, top 16.8 ps, clocks  |
+|      | ps to the port registers, and the block  |          | block, and the integration notes publish | timing, insertion and skew check | check passes; flat timing|
+|      | and the SoC then time the same interface |          | that insertion delay for the             |                                  | passes (commit 7fd2cbc)  |
 |      | from different edges.                    |          | neighbouring registers of the SoC.       |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 2.4  | The reset synchronizer asserts its       | high     | An aligning register after each          | +test=reset_clk, the reset runs  | runs pass (commit        |
 |      | output at any phase of the clock.        |          | synchronizer drives the synchronous      | from a random start state,       | 5183e2c); crossings      |
 |      | Registers with a synchronous reset       |          | resets of its domain. In clk the spine   | four-state reset simulation, the | pass at both levels      |
-|      | sample that edge on different cycles, or |          | takes two registers to match the         | crossings check of the sign-off  | (commit 97437cb)         |
+|      | sample that edge on different cycles, or |          | takes two registers to match the         | crossings check of the sign-off  | (commit 7fd2cbc)         |
 |      | go metastable, and part of the logic     |          | register that each partition adds behind | command on the reset scheme      |                          |
 |      | runs for a cycle beside logic already in |          | its pin, so every clk register enters    |                                  |                          |
 |      | reset.                                   |          | reset on one edge.                       |                                  |                          |

@@ -584,7 +584,8 @@ Required core                               25,873.4
 Core 209.304 x 124.200 um (first outline)   25,995.6
 ==========================================  ============
 
-The outline is derived again from the layout at RTL freeze.
+At RTL freeze the outline was checked against the routed layout, which
+reads 52.8% utilization, within the 53% of the definition below, so it stays.
 
 Partition utilization is the area of the placed standard cells (taps included,
 fill and decap excluded) over the core area less the macros and their
@@ -854,3 +855,11 @@ placed netlist to the RTL, the placement of the top, and an early sign-off of
 each level. The full sign-off rebuilds all levels from a clean checkout to GDS
 and runs the sign-off command and the checks of section 13.3. The design is
 signed off when one such run passes at all levels.
+
+13.5 RTL freeze
+---------------
+
+The RTL is frozen at commit e56cdb5, its last change. The full pass of both
+levels through layout and sign-off called for no further change to it. A
+later change to the RTL needs a reason from a sign-off report, a review
+finding or a failing test, and its run record gives that reason.

@@ -61,3 +61,56 @@ planned bump points reaches 2.83% on VDD and 4.35% on VSS, worst inside
 straps that reach the partitions' M5 straps were not sized for this, and
 this run is the first with the bumps as sources. Each item stands in the
 open items with its figure.
+
+3. Third run
+============
+
+The third whole run took the top rebuilt on the blocked partition abstract
+and the 45.36 um spine band (run record Top Routing, section 4), with the
+routing stage's setup margin at 30 ps, the signed-off partition and the
+bump list extended to the taller die (a row of VDD bumps at y = 310.54 um).
+The stale pending rows of routing, LVS, DRC, electrical and levels were
+removed before it. Only the static IR drop and the two throughput goals
+stay open.
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 584 s
+           fail drop/VDD: 4.1984 % (at most 2), 29.4 mV at u_part0 (114.81, 241.92)
+           fail drop/VSS: 4.2903 % (at most 2), 30 mV at u_part3 (339.294, 70.204)
+   PASS  drc          3 of 3 items passed, 870 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN epn_top (not signed off): 27 passed; open: ir, goals
+
+The main figures of the second and third runs are listed below.
+
+==================================  ====================  ====================
+Figure                              Second run            Third run
+==================================  ====================  ====================
+Setup at SS / hold (worst corner)   +53.5 / +5.2 ps       +39.4 / +3.9 ps
+Router violations, shorts           16,598, 14,241        0, 0
+DRC rules failing                   17 of 20              0
+LVS shorts                          4                     0
+Pins over the slew limit at SS      427                   0
+Clock latency, skew, port skew      not listed            484.6, 35.4, 16.8 ps
+Power (workload, TT)                223 mW                224.8 mW
+Static IR drop, VDD / VSS           2.83% / 4.35%         4.20% / 4.29%
+Wire                                845,938 um            1,146,320 um
+Mutants caught                      29 of 30, 20 of 20    29 of 30, 20 of 20
+Coverage, lines and branches        100%, 99.6%           100%, 99.6%
+==================================  ====================  ====================
+
+Both worst drops lie in the latent SRAMs (local x about 107 um in the
+partition master, ``macro[1]`` of the latent buffer). An SRAM draws its
+current through its M4 bars, which only three or four M5 straps of each
+rail cross, and the bumps feed the grid at one point each. A grid study on
+the previous routed top with its own resistance solver put about 8 mV of a
+15 mV drop in the partitions' M5 and most of the rest in M6 to M9 near the
+feed points. On that layout a dense M8 and M9 mesh with M9 landings at the
+bumps gave 2.12% on VSS and passed VDD in the sign-off command's ir check,
+which still misses the limit, so neither change is in the flow. The item
+stays open: the next step is denser M5 straps over the SRAMs in the
+partition, together with the landings. Why the VDD drop rose from 2.83% was
+not analysed. In the second run the top's M3 straps and their vias reached
+into gaps of the partitions (8 shorts), which the blocked abstract no longer
+allows.

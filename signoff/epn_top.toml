@@ -44,7 +44,7 @@ output_ns = [0.0, 0.0943]
 # The SoC's bumps stand at 40 um for each rail, one over each crossing of
 # the rail's M8 and M9 straps (Coppermine-EPN Specification, section 8.4):
 # VDD at x = 30.432 + 40i, y = 30.540 + 40j, VSS at x = 10.432 + 40i,
-# y = 10.540 + 40j.
+# y = 10.540 + 40j, over the whole die.
 [power]
 sources.VDD = [
     ["M9", 30.432, 30.54], ["M9", 70.432, 30.54], ["M9", 110.432, 30.54], ["M9", 150.432, 30.54],
@@ -66,7 +66,9 @@ sources.VDD = [
     ["M9", 390.432, 230.54], ["M9", 430.432, 230.54], ["M9", 30.432, 270.54], ["M9", 70.432, 270.54],
     ["M9", 110.432, 270.54], ["M9", 150.432, 270.54], ["M9", 190.432, 270.54], ["M9", 230.432, 270.54],
     ["M9", 270.432, 270.54], ["M9", 310.432, 270.54], ["M9", 350.432, 270.54], ["M9", 390.432, 270.54],
-    ["M9", 430.432, 270.54],
+    ["M9", 430.432, 270.54], ["M9", 30.432, 310.54], ["M9", 70.432, 310.54], ["M9", 110.432, 310.54],
+    ["M9", 150.432, 310.54], ["M9", 190.432, 310.54], ["M9", 230.432, 310.54], ["M9", 270.432, 310.54],
+    ["M9", 310.432, 310.54], ["M9", 350.432, 310.54], ["M9", 390.432, 310.54], ["M9", 430.432, 310.54],
 ]
 sources.VSS = [
     ["M9", 10.432, 10.54], ["M9", 50.432, 10.54], ["M9", 90.432, 10.54], ["M9", 130.432, 10.54],
