@@ -72,10 +72,14 @@ synchronizers.
 =======
 
 The top carries its grid on M8 and M9, and the SoC feeds it from bumps at a 40
-um pitch for each rail, about 82 sites per rail over the die. The static
-IR-drop limit of 3% is shared as 2.0% in the top and 1.0% in each partition,
-and the drop of the SoC up to the bumps is outside it. The block draws about
-170 mW at TT, about 240 mA at 0.7 V, as an estimate.
+um pitch for each rail: 96 VSS bumps at x = 10 + 40i um, y = 10 + 40j um and
+88 VDD bumps at x = 30 + 40i um, y = 30 + 40j um from the core origin
+(Coppermine-EPN Specification, section 8.5). The top's supply pins are the M9
+straps inside a 16 um square at each bump site, all on the bump's rail, and the
+SoC's bump pad must join every one of them. The static IR-drop limit of 3% is
+shared as 2.0% in the top and 1.0% in each partition, and the drop of the SoC
+up to the bumps is outside it. The block draws about 225 mW at TT on the
+sign-off workload, about 320 mA at 0.7 V.
 
 
 5 Test

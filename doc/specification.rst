@@ -638,8 +638,36 @@ The layers are used as follows.
 Level      Signals          Supply
 =========  ===============  ===================================================
 Partition  M1 to M5         M5 straps, with an M5 grid over the SRAM supply pins
-Top        M1 to M7         M8 and M9 grid from the SoC's bumps at a 40 um pitch for each rail, M6 and M7 straps down to the partitions' M5 straps
+Top        M1 to M7         M8 and M9 mesh from the SoC's bumps at a 40 um pitch for each rail, M6 and M7 straps down to the partitions' M5 straps
 =========  ===============  ===================================================
+
+8.5 Power grid and bumps
+------------------------
+
+The SoC feeds the top from bumps 40 um apart for each rail. VSS bumps stand at
+x = 10 + 40i um and y = 10 + 40j um from the core origin, VDD bumps at
+x = 30 + 40i um and y = 30 + 40j um, over the whole die: 96 VSS and 88 VDD
+bumps on the die of section 8.1. Each bump lands on a 16 um square of M9 in
+which every strap belongs to its rail, and those straps are the top's supply
+pins. The 16 um landing is a planning figure of this block: the SoC's bump pad
+must join every M9 strap of its rail inside that square.
+
+=========  ===================================================================
+Layer      Supply shapes
+=========  ===================================================================
+M1, M2     Rails on every row, 0.018 um
+M3         Straps 0.090 um wide, pairs 5.4 um apart (top outside the partitions)
+M5         Partition straps 0.120 um wide, pairs 4.8 um apart, the partition's supply pins
+M6         Straps 0.288 um wide, pairs 5.4 um apart, and over the partitions a second set halfway between, so 2.7 um there
+M7         Straps 0.544 um wide, pairs 10.8 um apart
+M8, M9     Mesh of 0.48 um straps 1.2 um apart, alternating VSS and VDD
+=========  ===================================================================
+
+Most of a partition's current is drawn by its SRAMs, whose M4 supply bars
+meet only three or four M5 straps of each rail, so the top's M6 straps cross
+the partitions' M5 straps every 2.7 um. The M8 and M9 mesh spreads each
+bump's current sideways before it descends, rather than along the M7 straps
+from a bump row up to 20 um away. Section 12 gives the static drop limits.
 
 
 9 Clocking

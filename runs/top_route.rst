@@ -154,3 +154,68 @@ Hold at FF, extracted                      +6.8 ps
 Signal and clock wire                      1,142,377 um
 Design area (partitions included)          111,852 um2
 =========================================  ====================
+
+5. Supply mesh and bump landings
+================================
+
+The third whole sign-off run left the static drop open at 4.20% on VDD and
+4.29% on VSS (run record Top Sign-off, section 3). Its files
+``ir/VDD.voltage.csv`` and ``ir/VDD.current.csv`` were read for this step.
+The four lowest voltages are the nodes where the sign-off solver joins each
+partition copy's supply current to the grid: one node on each M5 supply pin
+of the copy, on the copy's horizontal centre line (``u_part0`` at
+(114.81, 241.92) um). Each M5 pin there carries about 1.8 mA into a 0.12 um
+strap whose nearest M6 crossings lay 2.5 and 2.9 um away. The worst top cell
+dropped 16.4 mV (2.34%), at the west margin 25 um from the nearest VDD bump
+column, and the M8 straps next to the bump rows carried up to 8.1 mA. Two
+things were therefore wrong: the bumps fed the 1.6 um M8 and M9 straps at one
+point each, and the partitions' M5 pins met the top's M6 only every 5.4 um.
+
+Three grids were judged by the sign-off command's ``ir`` check alone (with
+the power and activity that it needs), each on the routed layout of the
+third run with the supply shapes edited and no signal wire touched:
+
+============================================  ============  ============  ==================
+Grid, on the third run's routed top           VDD drop      VSS drop      Sources
+============================================  ============  ============  ==================
+M8, M9 straps 1.6 um every 40 um (third run)  4.20%         4.29%         one point a bump
+M8, M9 mesh, 16 um landings (e1)              2.00%         1.92%         landing pins
+Mesh, landings, M6 at 2.7 um over the         1.19%         1.54%         landing pins
+partitions (e2)
+============================================  ============  ============  ==================
+
+The mesh is 0.48 um straps 1.2 um apart on M8 and M9, alternating VSS and
+VDD, with M7 to M8 vias at every crossing. At each bump site a 16 um square
+of M9 holds only the bump's rail, and its straps are the top's supply pins,
+so the drop is fed over the pad's area rather than at one point. In e2 the
+worst nodes were again the partition joints (8.3 mV on VDD), and the worst
+top cell dropped 3.5 mV (0.50%). The sign-off command's DRC check passed on
+the e1 layout (295 of the die's 1,472 windows, 1,058 s). An earlier study
+with an own resistance solver, on an earlier routed top with the mesh and
+landings, had put 8.8 to 9.0 mV of the 13.9 to 14.9 mV at the partition
+joints in the M5 pins, which agrees.
+
+The flow now draws this grid at the floorplan (``flow/top/pdn.tcl``): the
+mesh, the bump landings as the supply pins, and over each partition pair
+(north R0 and MY, south MX and R180) a macro grid whose M6 straps lie
+halfway between the core grid's, checked after pdngen. The M6 straps over
+the partitions take 25% of M6 there, where the top's signals used 3.4% of
+the tracks (56,657 um of 237,477 um of M6 wire). The spine keeps the 5.4 um
+pitch, because its M6 tracks are half used. The top was rebuilt from the
+floorplan on the unchanged partition views (7 min 15 s on 4 threads):
+
+=========================================  ====================
+Figure                                     Value
+=========================================  ====================
+Setup at SS, placement                     -78.6 ps
+Setup at SS, clock tree                    -123.4 ps
+Setup / hold, first global route           -86.1 / -7.6 ps
+Setup / hold, repaired global route        +15.1 / +5.7 ps
+Edges over capacity                        0
+Router markers left                        0
+Setup at SS, extracted                     +34.3 ps
+Hold at FF, extracted                      +6.2 ps
+Signal and clock wire                      1,096,193 um
+Design area (partitions included)          111,790 um2
+Bump landings                              96 VSS, 88 VDD
+=========================================  ====================

@@ -41,61 +41,9 @@ modes     = ["func"]
 input_ns  = [0.0, 0.0943]
 output_ns = [0.0, 0.0943]
 
-# The SoC's bumps stand at 40 um for each rail, one over each crossing of
-# the rail's M8 and M9 straps (Coppermine-EPN Specification, section 8.4):
-# VDD at x = 30.432 + 40i, y = 30.540 + 40j, VSS at x = 10.432 + 40i,
-# y = 10.540 + 40j, over the whole die.
-[power]
-sources.VDD = [
-    ["M9", 30.432, 30.54], ["M9", 70.432, 30.54], ["M9", 110.432, 30.54], ["M9", 150.432, 30.54],
-    ["M9", 190.432, 30.54], ["M9", 230.432, 30.54], ["M9", 270.432, 30.54], ["M9", 310.432, 30.54],
-    ["M9", 350.432, 30.54], ["M9", 390.432, 30.54], ["M9", 430.432, 30.54], ["M9", 30.432, 70.54],
-    ["M9", 70.432, 70.54], ["M9", 110.432, 70.54], ["M9", 150.432, 70.54], ["M9", 190.432, 70.54],
-    ["M9", 230.432, 70.54], ["M9", 270.432, 70.54], ["M9", 310.432, 70.54], ["M9", 350.432, 70.54],
-    ["M9", 390.432, 70.54], ["M9", 430.432, 70.54], ["M9", 30.432, 110.54], ["M9", 70.432, 110.54],
-    ["M9", 110.432, 110.54], ["M9", 150.432, 110.54], ["M9", 190.432, 110.54], ["M9", 230.432, 110.54],
-    ["M9", 270.432, 110.54], ["M9", 310.432, 110.54], ["M9", 350.432, 110.54], ["M9", 390.432, 110.54],
-    ["M9", 430.432, 110.54], ["M9", 30.432, 150.54], ["M9", 70.432, 150.54], ["M9", 110.432, 150.54],
-    ["M9", 150.432, 150.54], ["M9", 190.432, 150.54], ["M9", 230.432, 150.54], ["M9", 270.432, 150.54],
-    ["M9", 310.432, 150.54], ["M9", 350.432, 150.54], ["M9", 390.432, 150.54], ["M9", 430.432, 150.54],
-    ["M9", 30.432, 190.54], ["M9", 70.432, 190.54], ["M9", 110.432, 190.54], ["M9", 150.432, 190.54],
-    ["M9", 190.432, 190.54], ["M9", 230.432, 190.54], ["M9", 270.432, 190.54], ["M9", 310.432, 190.54],
-    ["M9", 350.432, 190.54], ["M9", 390.432, 190.54], ["M9", 430.432, 190.54], ["M9", 30.432, 230.54],
-    ["M9", 70.432, 230.54], ["M9", 110.432, 230.54], ["M9", 150.432, 230.54], ["M9", 190.432, 230.54],
-    ["M9", 230.432, 230.54], ["M9", 270.432, 230.54], ["M9", 310.432, 230.54], ["M9", 350.432, 230.54],
-    ["M9", 390.432, 230.54], ["M9", 430.432, 230.54], ["M9", 30.432, 270.54], ["M9", 70.432, 270.54],
-    ["M9", 110.432, 270.54], ["M9", 150.432, 270.54], ["M9", 190.432, 270.54], ["M9", 230.432, 270.54],
-    ["M9", 270.432, 270.54], ["M9", 310.432, 270.54], ["M9", 350.432, 270.54], ["M9", 390.432, 270.54],
-    ["M9", 430.432, 270.54], ["M9", 30.432, 310.54], ["M9", 70.432, 310.54], ["M9", 110.432, 310.54],
-    ["M9", 150.432, 310.54], ["M9", 190.432, 310.54], ["M9", 230.432, 310.54], ["M9", 270.432, 310.54],
-    ["M9", 310.432, 310.54], ["M9", 350.432, 310.54], ["M9", 390.432, 310.54], ["M9", 430.432, 310.54],
-]
-sources.VSS = [
-    ["M9", 10.432, 10.54], ["M9", 50.432, 10.54], ["M9", 90.432, 10.54], ["M9", 130.432, 10.54],
-    ["M9", 170.432, 10.54], ["M9", 210.432, 10.54], ["M9", 250.432, 10.54], ["M9", 290.432, 10.54],
-    ["M9", 330.432, 10.54], ["M9", 370.432, 10.54], ["M9", 410.432, 10.54], ["M9", 450.432, 10.54],
-    ["M9", 10.432, 50.54], ["M9", 50.432, 50.54], ["M9", 90.432, 50.54], ["M9", 130.432, 50.54],
-    ["M9", 170.432, 50.54], ["M9", 210.432, 50.54], ["M9", 250.432, 50.54], ["M9", 290.432, 50.54],
-    ["M9", 330.432, 50.54], ["M9", 370.432, 50.54], ["M9", 410.432, 50.54], ["M9", 450.432, 50.54],
-    ["M9", 10.432, 90.54], ["M9", 50.432, 90.54], ["M9", 90.432, 90.54], ["M9", 130.432, 90.54],
-    ["M9", 170.432, 90.54], ["M9", 210.432, 90.54], ["M9", 250.432, 90.54], ["M9", 290.432, 90.54],
-    ["M9", 330.432, 90.54], ["M9", 370.432, 90.54], ["M9", 410.432, 90.54], ["M9", 450.432, 90.54],
-    ["M9", 10.432, 130.54], ["M9", 50.432, 130.54], ["M9", 90.432, 130.54], ["M9", 130.432, 130.54],
-    ["M9", 170.432, 130.54], ["M9", 210.432, 130.54], ["M9", 250.432, 130.54], ["M9", 290.432, 130.54],
-    ["M9", 330.432, 130.54], ["M9", 370.432, 130.54], ["M9", 410.432, 130.54], ["M9", 450.432, 130.54],
-    ["M9", 10.432, 170.54], ["M9", 50.432, 170.54], ["M9", 90.432, 170.54], ["M9", 130.432, 170.54],
-    ["M9", 170.432, 170.54], ["M9", 210.432, 170.54], ["M9", 250.432, 170.54], ["M9", 290.432, 170.54],
-    ["M9", 330.432, 170.54], ["M9", 370.432, 170.54], ["M9", 410.432, 170.54], ["M9", 450.432, 170.54],
-    ["M9", 10.432, 210.54], ["M9", 50.432, 210.54], ["M9", 90.432, 210.54], ["M9", 130.432, 210.54],
-    ["M9", 170.432, 210.54], ["M9", 210.432, 210.54], ["M9", 250.432, 210.54], ["M9", 290.432, 210.54],
-    ["M9", 330.432, 210.54], ["M9", 370.432, 210.54], ["M9", 410.432, 210.54], ["M9", 450.432, 210.54],
-    ["M9", 10.432, 250.54], ["M9", 50.432, 250.54], ["M9", 90.432, 250.54], ["M9", 130.432, 250.54],
-    ["M9", 170.432, 250.54], ["M9", 210.432, 250.54], ["M9", 250.432, 250.54], ["M9", 290.432, 250.54],
-    ["M9", 330.432, 250.54], ["M9", 370.432, 250.54], ["M9", 410.432, 250.54], ["M9", 450.432, 250.54],
-    ["M9", 10.432, 290.54], ["M9", 50.432, 290.54], ["M9", 90.432, 290.54], ["M9", 130.432, 290.54],
-    ["M9", 170.432, 290.54], ["M9", 210.432, 290.54], ["M9", 250.432, 290.54], ["M9", 290.432, 290.54],
-    ["M9", 330.432, 290.54], ["M9", 370.432, 290.54], ["M9", 410.432, 290.54], ["M9", 450.432, 290.54],
-]
+# The static drop is fed over the top's supply pins, which are the M9 straps
+# of each bump landing: a 16 um square at every bump site, 40 um apart for
+# each rail (Coppermine-EPN Specification, section 8.5).
 
 [sim]
 models = ["tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/ICGx3_ASAP7_75t_SL.v"]
