@@ -47,4 +47,5 @@ top_gr_blocked_band45_routability,global route,-274.2,,,0,,
 top_route_band45_channels,detailed route,27.5,0.0,6.5,0,0,111837
 top_route_band45_centre60,detailed route,11.2,0.0,8.2,0,0,112076
 top_route_blocked_band45,detailed route,17.3,0.0,6.8,0,0,111852
-top_route_bump_mesh,detailed route,34.3,0.0,6.2,0,0,111790
+top_route_bump_mesh_m6_moved,detailed route,34.3,0.0,6.2,0,0,111790
+top_route_bump_mesh_m6_half_pitch,detailed route,36.1,0.0,6.0,0,0,112059

@@ -197,25 +197,42 @@ joints in the M5 pins, which agrees.
 
 The flow now draws this grid at the floorplan (``flow/top/pdn.tcl``): the
 mesh, the bump landings as the supply pins, and over each partition pair
-(north R0 and MY, south MX and R180) a macro grid whose M6 straps lie
-halfway between the core grid's, checked after pdngen. The M6 straps over
-the partitions take 25% of M6 there, where the top's signals used 3.4% of
-the tracks (56,657 um of 237,477 um of M6 wire). The spine keeps the 5.4 um
-pitch, because its M6 tracks are half used. The top was rebuilt from the
-floorplan on the unchanged partition views (7 min 15 s on 4 threads):
+(north R0 and MY, south MX and R180) a macro grid of M6 straps. The M6
+straps over the partitions take 25% of M6 there, where the top's signals
+used 3.4% of the tracks (56,657 um of 237,477 um of M6 wire). The spine
+keeps the 5.4 um pitch, because its M6 tracks are half used.
 
-=========================================  ====================
-Figure                                     Value
-=========================================  ====================
-Setup at SS, placement                     -78.6 ps
-Setup at SS, clock tree                    -123.4 ps
-Setup / hold, first global route           -86.1 / -7.6 ps
-Setup / hold, repaired global route        +15.1 / +5.7 ps
-Edges over capacity                        0
-Router markers left                        0
-Setup at SS, extracted                     +34.3 ps
-Hold at FF, extracted                      +6.2 ps
-Signal and clock wire                      1,096,193 um
-Design area (partitions included)          111,790 um2
-Bump landings                              96 VSS, 88 VDD
-=========================================  ====================
+The first rebuild gave the macro grids a 5.4 um pitch at the halfway
+offset, in the belief that the core grid's straps would stay beside them.
+pdngen draws a macro grid's straps in place of the core grid's over the
+macro, so each copy still had one M6 strap of each rail every 5.4 um, only
+moved by 2.7 um; the check after pdngen then looked at the whole die and
+passed on the two phases it found inside and outside the partitions. That
+top routed clean (+34.3 ps setup, +6.2 ps hold extracted, 1,096,193 um of
+wire), and its whole sign-off run read 2.03% on VSS at ``u_part3`` (VDD
+passed), so it was stopped after the ``ir`` result. The macro grids now
+have a 2.7 um pitch on the core grid's phase, and the check counts the
+phases over each copy; with the 5.4 um macro pitch it stops the floorplan
+(``pdn: VDD M6 straps over u_part0 at phases 1293 24, in place of two half
+a pitch apart``). Every copy now has 23 or 24 straps of each rail at each
+phase. The top was rebuilt from the floorplan on the unchanged partition
+views (3 min 33 s on 4 threads):
+
+=========================================  ====================  ====================
+Figure                                     First rebuild         Rebuild, 2.7 um M6
+                                           (M6 moved only)
+=========================================  ====================  ====================
+Setup at SS, placement                     -78.6 ps              -76.9 ps
+Setup at SS, clock tree                    -123.4 ps             -103.3 ps
+Setup / hold, first global route           -86.1 / -7.6 ps       -155.4 / -16.5 ps
+Setup / hold, repaired global route        +15.1 / +5.7 ps       -2.6 / +5.0 ps
+Edges over capacity                        0                     0
+Router markers left                        0                     0
+Setup at SS, extracted                     +34.3 ps              +36.1 ps
+Hold at FF, extracted                      +6.2 ps               +6.0 ps
+Signal and clock wire                      1,096,193 um          1,149,327 um
+Design area (partitions included)          111,790 um2           112,059 um2
+Bump landings                              96 VSS, 88 VDD        96 VSS, 88 VDD
+Sign-off drop, VDD / VSS                   passed / 2.03%        section 4 of the
+                                                                 sign-off record
+=========================================  ====================  ====================

@@ -48,20 +48,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The partitions' supply pins are their M5 straps. The core grid's M6 straps
 # pass over every copy and land on them.
 #
-# Over the partitions a second set of M6 straps lies halfway between the core
-# grid's, so that a partition's M5 straps meet an M6 strap of their rail
-# every 2.7 um. Most of a partition's current is drawn by its SRAMs, whose
-# supply bars only three or four M5 straps of each rail cross. Outside the
-# partitions M6 keeps the core pitch, since the spine's horizontal wires
-# need its tracks. The north copies (R0, MY) and the south copies (MX,
-# R180) have different origins in y, so each pair has its own macro grid,
-# whose offset counts from the copy's lower edge. The check after pdngen
-# stops the stage if any M6 strap is off the two phases.
+# Over the partitions the M6 straps stand at half the core pitch, on the core
+# grid's positions and halfway between, so that a partition's M5 straps meet
+# an M6 strap of their rail every 2.7 um. Most of a partition's current is
+# drawn by its SRAMs, whose supply bars only three or four M5 straps of each
+# rail cross. Outside the partitions M6 keeps the core pitch, since the
+# spine's horizontal wires need its tracks. Over a macro, pdngen draws the
+# macro grid's straps in place of the core grid's. The north copies (R0, MY)
+# and the south copies (MX, R180) have different origins in y, so each pair
+# has its own macro grid, whose offset counts from the copy's lower edge. The
+# check after pdngen stops the stage unless both phases are drawn over every
+# copy.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core_m6_phase [expr {round(([[$block getCoreArea] yMin] / double($units) + $core_m6_offset) * $units) \
                          % round($core_m6_pitch * $units)}]
-set between_phase [expr {($core_m6_phase + round($core_m6_pitch * $units / 2)) % round($core_m6_pitch * $units)}]
 foreach {row orients} {north {R0 MY} south {MX R180}} {
     set copies {}
     foreach inst [$block getInsts] {
@@ -73,31 +74,38 @@ foreach {row orients} {north {R0 MY} south {MX R180}} {
     foreach inst $copies {
         if {[[$inst getBBox] yMin] != $y0} { error "pdn: the $row partition copies do not share a lower edge" }
     }
-    set pitch  [expr {round($core_m6_pitch * $units)}]
-    set offset [expr {((($between_phase - $y0) % $pitch) + $pitch) % $pitch / double($units)}]
+    set pitch  [expr {round($core_m6_pitch * $units / 2)}]
+    set offset [expr {((($core_m6_phase - $y0) % $pitch) + $pitch) % $pitch / double($units)}]
     define_pdn_grid -name partition_$row -macro -cells {epn_part} -orient $orients -voltage_domains CORE -halo 1.08
-    add_pdn_stripe -grid partition_$row -layer M6 -width 0.288 -spacing 0.096 -pitch $core_m6_pitch -offset $offset
+    add_pdn_stripe -grid partition_$row -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$core_m6_pitch / 2}] -offset $offset
     add_pdn_connect -grid partition_$row -layers {M5 M6}
     add_pdn_connect -grid partition_$row -layers {M6 M7} -cut_pitch 0.078
 }
 
 pdngen
 
-# Every M6 strap must lie on the core grid's phase or halfway between.
-foreach name {VDD VSS} {
-    set phases {}
-    foreach wire [[$block findNet $name] getSWires] {
-        foreach shape [$wire getWires] {
-            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M6"} {
+# Over every partition copy, the M6 straps of each rail must lie on the core
+# grid's phase and halfway between, and nowhere else.
+set half_pitch [expr {round($core_m6_pitch * $units / 2)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "epn_part"} continue
+    set box [$inst getBBox]
+    foreach name {VDD VSS} {
+        set phases {}
+        foreach wire [[$block findNet $name] getSWires] {
+            foreach shape [$wire getWires] {
+                if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M6"} continue
+                if {[$shape yMin] < [$box yMin] || [$shape yMax] > [$box yMax]} continue
+                if {[$shape xMax] <= [$box xMin] || [$shape xMin] >= [$box xMax]} continue
                 dict incr phases [expr {[$shape yMin] % round($core_m6_pitch * $units)}]
             }
         }
+        lassign [lsort -integer [dict keys $phases]] low high
+        if {[dict size $phases] != 2 || $high - $low != $half_pitch} {
+            error "pdn: $name M6 straps over [$inst getName] at phases $phases, in place of two half a pitch apart"
+        }
+        puts "pdn: [$inst getName] $name M6 straps, count by phase in nm: $phases"
     }
-    lassign [lsort -integer [dict keys $phases]] low high
-    if {[dict size $phases] != 2 || $high - $low != round($core_m6_pitch * $units / 2)} {
-        error "pdn: $name M6 straps at phases $phases, in place of two half a pitch apart"
-    }
-    puts "pdn: $name M6 straps at phases [dict keys $phases] nm of $core_m6_pitch um"
 }
 
 # ----------------------------------------------------------------------------
