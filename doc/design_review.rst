@@ -42,9 +42,9 @@ passed.
 |      |                                          |          | ERROR.                                   |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 1.4  | About 280 ps of each clock path lies     | high     | The nominal spread is budgeted at 70 ps  | insertion and skew check,        | passes on the routed     |
-|      | below the common trunk. The 5% derates   |          | (40 in a partition, 5 at the branches,   | nominal and derated at each      | layouts: 43.5 ps nominal,|
-|      | add 28 ps, and a nominal spread of 90 ps |          | 25 between spine and partitions), with   | corner                           | 80.7 ps derated at SS    |
-|      | becomes 118 ps.                          |          | 28 ps for the derates.                   |                                  | (commit 7fd2cbc)         |
+|      | below the common trunk. The 5% derates   |          | (40 in a partition, 5 at the branches,   | nominal and derated at each      | layouts: 39.4 ps nominal,|
+|      | add 28 ps, and a nominal spread of 90 ps |          | 25 between spine and partitions), with   | corner                           | 77.4 ps derated at SS    |
+|      | becomes 118 ps.                          |          | 28 ps for the derates.                   |                                  | (commit 959e6e7)         |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 1.5  | A scale clamped to signed 16 bits has    | medium   | Scales clamp to unsigned 16 bits. A      | model checks, +test=extremes     | passes (commit 5183e2c)  |
 |      | its leading one at bit 14 at most, and   |          | scale below 2 maps to 0, missing bits    |                                  |                          |
@@ -71,7 +71,7 @@ passed.
 | 1.9  | M5 tracks lie at 0.012 + 0.048k um. With | medium   | All partition signal pins on M5, with    | floorplan and scan check on      | pins pass; the top       |
 |      | a partition width that is a multiple of  |          | the width and the origins chosen so that | every pin of each copy, top      | routing passes sign-off  |
 |      | 0.144 um, every pin of the MY and R180   |          | X0 + W is 0.024 um modulo 0.048.         | routing with no off-grid access  | with 0 violations and 0  |
-|      | copies lands 24 nm off track.            |          |                                          |                                  | shorts (commit 7fd2cbc)  |
+|      | copies lands 24 nm off track.            |          |                                          |                                  | shorts (commit 959e6e7)  |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 1.10 | 3,030 clk flops and 40 hclk flops give   | medium   | ceil(n_clk/280) + ceil(n_hclk/280)       | floorplan and scan check, scan   | passes on the placed     |
 |      | 11 chains by the total. One chain is     |          | chains at each level, 39 in a partition  | shift simulation                 | netlists, all 172 chains |
@@ -102,15 +102,15 @@ passed.
 |      | saturation, and 127 becomes -128.        |          |                                          |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 2.3  | Port delays counted from the clock pin   | high     | Port delays count from the mean clk      | port budgets and port skew in    | partition port skew 10.9 |
-|      | ignore the insertion delay of about 370  |          | arrival at the port registers of the     | the sign-off command, flat       | ps, top 16.8 ps, clocks  |
+|      | ignore the insertion delay of about 370  |          | arrival at the port registers of the     | the sign-off command, flat       | ps, top 22.2 ps, clocks  |
 |      | ps to the port registers, and the block  |          | block, and the integration notes publish | timing, insertion and skew check | check passes; flat timing|
-|      | and the SoC then time the same interface |          | that insertion delay for the             |                                  | passes (commit 7fd2cbc)  |
+|      | and the SoC then time the same interface |          | that insertion delay for the             |                                  | passes (commit 959e6e7)  |
 |      | from different edges.                    |          | neighbouring registers of the SoC.       |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 2.4  | The reset synchronizer asserts its       | high     | An aligning register after each          | +test=reset_clk, the reset runs  | runs pass (commit        |
 |      | output at any phase of the clock.        |          | synchronizer drives the synchronous      | from a random start state,       | 5183e2c); crossings      |
 |      | Registers with a synchronous reset       |          | resets of its domain. In clk the spine   | four-state reset simulation, the | pass at both levels      |
-|      | sample that edge on different cycles, or |          | takes two registers to match the         | crossings check of the sign-off  | (commit 7fd2cbc)         |
+|      | sample that edge on different cycles, or |          | takes two registers to match the         | crossings check of the sign-off  | (commit 959e6e7)         |
 |      | go metastable, and part of the logic     |          | register that each partition adds behind | command on the reset scheme      |                          |
 |      | runs for a cycle beside logic already in |          | its pin, so every clk register enters    |                                  |                          |
 |      | reset.                                   |          | reset on one edge.                       |                                  |                          |

@@ -17,16 +17,16 @@ epn_part,wire_length_um,499217
 epn_top,bench_anchor_cycles,512
 epn_top,bench_nonanchor_cycles,800
 epn_top,bench_slot_latency_cycles,6
-epn_top,cell_area_um2,4498.41
+epn_top,cell_area_um2,4509.64
 epn_top,core_area_um2,140903
 epn_top,die_area_um2,141675
 epn_top,excepted_endpoints,562
 epn_top,exceptions,10
-epn_top,hold_slack_ns,0.003948
+epn_top,hold_slack_ns,0.006326
 epn_top,max_delays_ns,5.943
 epn_top,period_ns,0.943
-epn_top,power_mw,224.813
-epn_top,setup_slack_ns,0.039399
+epn_top,power_mw,224.794
+epn_top,setup_slack_ns,0.035999
 epn_top,synth_cells,11210
 epn_top,timed_endpoints,25236
-epn_top,wire_length_um,1.14632e+06
+epn_top,wire_length_um,1.14865e+06

@@ -100,10 +100,13 @@ Mutants caught                      29 of 30, 20 of 20    29 of 30, 20 of 20
 Coverage, lines and branches        100%, 99.6%           100%, 99.6%
 ==================================  ====================  ====================
 
-Both worst drops lie in the latent SRAMs (local x about 107 um in the
-partition master, ``macro[1]`` of the latent buffer). An SRAM draws its
-current through its M4 bars, which only three or four M5 straps of each
-rail cross, and the bumps feed the grid at one point each. A grid study on
+Both worst drops lie at local x about 107 um in the partition master. This
+was read then as the latent buffer's ``macro[1]``; the fourth run's study
+(section 4) found that these points are where the sign-off solver joins each
+partition copy's current to the grid, on the copy's centre line, and not an
+SRAM. An SRAM draws its current through its M4 bars, which only three or
+four M5 straps of each rail cross, and the bumps fed the grid at one point
+each. A grid study on
 the previous routed top with its own resistance solver put about 8 mV of a
 15 mV drop in the partitions' M5 and most of the rest in M6 to M9 near the
 feed points. On that layout a dense M8 and M9 mesh with M9 landings at the
@@ -114,3 +117,47 @@ partition, together with the landings. Why the VDD drop rose from 2.83% was
 not analysed. In the second run the top's M3 straps and their vias reached
 into gaps of the partitions (8 shorts), which the blocked abstract no longer
 allows.
+
+
+4. Fourth run
+=============
+
+The fourth whole run took the top rebuilt with the M8 and M9 mesh, the 16 um
+bump landings as supply pins and M6 straps at 2.7 um over the partitions
+(run record Top Routing, section 5), on the unchanged signed-off partition.
+The configuration no longer lists one source point a bump: the drop is fed
+over the landing pins. The pending row of the drop was removed before the
+run. A run on the first rebuild, whose M6 over the partitions had only moved,
+read 2.03% on VSS and was stopped after that result.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 288 s
+   PASS  ir           2 of 2 items passed, 676 s
+           note: static, with ideal supplies: VDD over its 2288 pin shapes on M9;
+                 VSS over its 2432 pin shapes on M9
+   PASS  routing      6 of 6 items passed, 683 s
+   PASS  drc          3 of 3 items passed, 920 s
+   OPEN  goals        1 of 3 items passed, 0 s
+   SIGNOFF OPEN epn_top (not signed off): 28 passed; open: goals
+
+==================================  ====================  ====================
+Figure                              Third run             Fourth run
+==================================  ====================  ====================
+Setup at SS / hold (worst corner)   +39.4 / +3.9 ps       +36.0 / +6.3 ps
+Router violations, DRC rules        0, 0                  0, 0
+Clock latency, skew, port skew      484.6, 35.4, 16.8 ps  497.1, 38.6, 22.2 ps
+Power (workload, TT)                224.8 mW              224.8 mW
+Static IR drop, VDD / VSS           4.20% / 4.29%         1.19% / 1.49%
+Worst top cell drop, VDD / VSS      16.4 mV / not read    3.3 mV / 2.6 mV
+Wire                                1,146,320 um          1,148,653 um
+Mutants caught                      29 of 30, 20 of 20    29 of 30, 20 of 20
+Coverage, lines and branches        100%, 99.6%           100%, 99.6%
+==================================  ====================  ====================
+
+The worst drops, 8.3 mV on VDD and 10.5 mV on VSS, are again the joints of
+the south copies ``u_part2`` and ``u_part3`` at their centre lines, read from
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``. The worst cell of the
+top's own is the clock trunk buffer ``clock_trunk_224248`` at the south
+margin. The drop inside a partition (0.26% in its own run) comes on top of
+these figures, within the 3% of both levels. Only the goals stay open.
