@@ -214,7 +214,10 @@ endef
 $(VIEWS_DIR)/epn_part_SS.lib $(VIEWS_DIR)/epn_part.lef &: $(call stamp,$(VIEW_INPUTS))
 	$(call part_view,SS)
 
-$(VIEWS_DIR)/epn_part_%.lib: $(call stamp,$(VIEW_INPUTS))
+# Static pattern rules, so that make never needs an implicit chain from a
+# stamp to a view and back to a stamp, which it refuses to search.
+OTHER_PART_VIEWS := $(foreach corner,$(filter-out SS,$(VIEW_CORNERS)),$(VIEWS_DIR)/epn_part_$(corner).lib)
+$(OTHER_PART_VIEWS): $(VIEWS_DIR)/epn_part_%.lib: $(call stamp,$(VIEW_INPUTS))
 	$(call part_view,$*)
 
 $(TOP_DIR)/1_floorplan.odb: $(call stamp,$(TOP_NETLIST) $(PART_VIEWS) constraints/epn_top.sdc \
@@ -268,7 +271,7 @@ TREE_VIEWS     := $(foreach corner,$(TREE_CORNERS),$(TREE_VIEWS_DIR)/epn_part_$(
 top-tree-views: $(TREE_VIEWS)
 top-cts:        $(TOP_DIR)/3_cts.odb
 
-$(TREE_VIEWS_DIR)/epn_part_%.lib: $(call stamp,$(TREE_VIEW_DB) $(TREE_VIEW_SPEF) constraints/epn_part.sdc \
+$(TREE_VIEWS): $(TREE_VIEWS_DIR)/epn_part_%.lib: $(call stamp,$(TREE_VIEW_DB) $(TREE_VIEW_SPEF) constraints/epn_part.sdc \
         flow/top/setup.tcl flow/top/part_views.tcl)
 	@mkdir -p $(TREE_VIEWS_DIR)
 	VIEWS_DIR=$(TREE_VIEWS_DIR) CORNER=$* PART_DB=$(TREE_VIEW_DB) PART_SPEF=$(TREE_VIEW_SPEF) PART_TREE_BUILT=1 \
