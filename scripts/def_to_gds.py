@@ -85,6 +85,10 @@ if block_gds:
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
-layout.write(os.path.abspath(out))
+# No time stamps, so that the same DEF always gives the same GDS, and a GDS
+# made again still matches the runs that judged it.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.path.abspath(out), save)
 print(f"gds: {top.name} written to {out}, {replaced} cells from the kit's GDS")
 print(f"gds: cells left as LEF abstracts: {' '.join(sorted(abstract)) or 'none'}")
