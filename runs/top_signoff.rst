@@ -161,3 +161,44 @@ the south copies ``u_part2`` and ``u_part3`` at their centre lines, read from
 top's own is the clock trunk buffer ``clock_trunk_224248`` at the south
 margin. The drop inside a partition (0.26% in its own run) comes on top of
 these figures, within the 3% of both levels. Only the goals stay open.
+
+5. Clean rebuild and fifth run
+==============================
+
+A clean clone of adaaf49 ran ``make signoff``. The partition rebuilt to the
+same figures (its sign-off run passed, with all 17 recorded figures equal),
+but the top stopped at its clock tree: ``No rule to make target
+'build/part_views/epn_part_SS.lib'``. The stamp of a view led make through
+the implicit stamp rule to the view's pattern rule, whose own stamps it
+then refused to search again; in the working build those stamps already
+existed. Static pattern rules for the views (21d7e07) end the chain, and
+``make -n`` of the top's clock tree, with the views and the partition's
+stamps removed, fails on the old Makefile and plans the three views on the
+new one.
+
+``make signoff-top signoff-checks`` in the same clone then rebuilt the top
+to the same figures (+36.1 ps setup, +6.0 ps hold extracted, 1,149,327 um
+of wire), but its sign-off run failed ``levels`` (no partition run had
+judged that GDS) and ``record`` (power 7.46 mW against 224.79 mW, the
+partition's own power no longer counted). The test of the Makefile fix had
+removed two of the partition's stamp files, so make wrote the partition GDS
+again from the same DEF, and the GDS writer put new time stamps in it. The
+GDS is now written without time stamps (f4d70f5); two writes of the
+partition and of the top from the same DEF gave byte-identical files.
+
+The partition and top GDS of the working build were written again that
+way, and both whole sign-off runs were repeated with ``--record`` on
+f4d70f5:
+
+.. code-block:: text
+
+   SIGNOFF PASS epn_part: 27 passed; not applicable: frozen, antenna, rebuilt,
+                levels, goals, faults, record
+   SIGNOFF OPEN epn_top (not signed off): 28 passed; open: goals; not
+                applicable: frozen, antenna, rebuilt, faults, record
+
+Every recorded figure of both levels came out equal to the fourth run's,
+and ``runs/signoff.csv`` did not change. The project's own checks
+(``make signoff-checks``) gave the same figures again: flat setup +27.8 ps,
+hold +5.2 ps in both modes, insertion 521.7 ps and skew 39.4 ps nominal
+(77.4 ps derated) at SS, the scan shift through all 172 chains.
