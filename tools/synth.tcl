@@ -2,6 +2,7 @@
 # synth.tcl : gatesyn synthesis of the partition or the top
 # ============================================================================
 # Run from the repository root: gatesyn tools/synth.tcl part|top
+# SYNTH_DIR, when set, replaces build/syn as the output folder.
 
 set level [lindex $argv 0]
 switch -- $level {
@@ -10,7 +11,9 @@ switch -- $level {
     default { error "synth.tcl: level must be part or top, not '$level'" }
 }
 
-set out   build/syn/$top
+set out_root build/syn
+if {[info exists ::env(SYNTH_DIR)] && $::env(SYNTH_DIR) ne ""} { set out_root $::env(SYNTH_DIR) }
+set out   $out_root/$top
 set lib   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lef   $::env(FLOW_HOME)/platforms/asap7/lef
 set files $::env(RTL_FILES)

@@ -18,6 +18,7 @@ LAYOUT_ALLOW :=
 export LAYOUT_HOOK := tools/layout_hook.tcl
 ROUTE_HOOK         := tools/route_hook.tcl
 TOP_ROUTE_HOOK     := tools/top_route_hook.tcl
+ECO_HOOK           := tools/eco_hook.tcl
 LAYOUT       := laypnr -threads $(TOOL_THREADS) -no_splash --no-guess \
                 $(if $(LAYOUT_ALLOW),--allow $(LAYOUT_ALLOW)) -exit
 
