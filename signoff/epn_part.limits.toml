@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 214.152 x 125.280 um, which holds the cells at 53%
+# utilization (cells over the core less SRAMs and keep-outs).
+[[goal]]
+figure = "die_area_um2"
+max = 26830

@@ -74,14 +74,22 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Throughput at LANES = 8, the lane count nearest the cell estimate: 400 and
+# 256 cycles at 16 lanes, scaled inversely with the lane count.
 [[goal]]
-figure = "bench_nonanchor_cycles"  # steady-state cycles per non-anchor position at 16 lanes
-max = 400
+figure = "bench_nonanchor_cycles"  # steady-state cycles per non-anchor position
+max = 800
 
 [[goal]]
-figure = "bench_anchor_cycles"     # steady-state cycles per anchor position at 16 lanes
-max = 256
+figure = "bench_anchor_cycles"     # steady-state cycles per anchor position
+max = 512
 
 [[goal]]
 figure = "bench_slot_latency_cycles"   # rANS slot to result, pin to pin
 max = 7
+
+# Outline at RTL freeze: a 3:2 die around four 214.152 x 125.280 um partitions
+# (53% utilization) and the 45.36 um spine band, 468.18 x 312.12 um at most.
+[[goal]]
+figure = "die_area_um2"
+max = 146200
