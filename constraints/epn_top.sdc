@@ -153,16 +153,33 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# rst_n and hresetn are asynchronous at the pins. They reach the asynchronous
-# pins of the reset synchronizers, the aligning registers through the test
-# bypass, and (hresetn) the AHB response logic, which runs on the pin reset.
-set async_bound  [expr {min($clk_period, $hclk_period)}]
-set reset_inputs [get_ports {rst_n hresetn}]
+# hresetn is an AHB-Lite input: the SoC asserts it at any time and releases
+# it on an hclk edge (Coppermine-EPN Integration Notes, section 3). The AHB
+# response registers take it from the pin as a synchronous reset, so it is
+# timed against hclk like the bus. rst_n is asynchronous in the functional
+# mode. In the shift mode test_mode passes it round the synchronizers to
+# the clk registers, so it is timed against clk there.
+set async_bound [expr {min($clk_period, $hclk_period)}]
+if {$mode eq "func"} {
+    set hresetn_budget 1000
+    set rst_budget     0
+} else {
+    set hresetn_budget $shift_budget
+    set rst_budget     $shift_budget
+    port_budget $clk_outside $rst_budget [get_ports rst_n] {}
+}
+port_budget $hclk_outside $hresetn_budget [get_ports hresetn] {}
 
-# Asynchronous reset inputs: the reset wires are bounded by one clk period.
-set_max_delay $async_bound -ignore_clock_latency -from $reset_inputs
-# Asynchronous reset inputs: assertion needs no hold and release is synchronized.
-set_false_path -hold -from $reset_inputs
+# The synchronizers' clears are the only asynchronous reset pins. Each
+# reset wire to them gets one clk period after its pin's external delay,
+# if it has one.
+set reset_clears [get_pins {u_reset.u_*_sync.stage*/RESETN}]
+# Asynchronous clears: rst_n is bounded, not timed against a clock.
+set_max_delay [expr {$rst_budget + $async_bound}] -ignore_clock_latency -from [get_ports rst_n] -to $reset_clears
+# Asynchronous clears: hresetn is bounded, not timed against a clock.
+set_max_delay [expr {$hresetn_budget + $async_bound}] -ignore_clock_latency -from [get_ports hresetn] -to $reset_clears
+# Asynchronous clears: assertion needs no hold and release is synchronized.
+set_false_path -hold -from [get_ports {rst_n hresetn}] -to $reset_clears
 
 # ----------------------------------------------------------------------------
 # Crossing between clk and hclk

@@ -19,7 +19,7 @@ Port                  Width  Dir  Edge    Clock   External
 ``clk``               1      in   SW      clk
 ``hclk``              1      in   west    hclk
 ``rst_n``             1      in   west    async
-``hresetn``           1      in   west    async
+``hresetn``           1      in   west    hclk    1.0 ns
 ``hyp_valid``         1      in   west    clk     423 ps
 ``hyp_ready``         1      out  west    clk     423 ps
 ``hyp_data``          256    in   west    clk     423 ps

@@ -33,6 +33,16 @@ gds    = "build/part/final.gds"
 lib    = { slow = "build/part_views/epn_part_SS.lib", typical = "build/part_views/epn_part_TT.lib", fast = "build/part_views/epn_part_FF.lib" }
 report = "build/signoff/epn_part/report.json"
 
+# hresetn belongs to the AHB-Lite port, whose budget of 1.0 ns it takes: the
+# response registers use it as a synchronous reset (Coppermine-EPN
+# Specification, section 10).
+[[timing.port]]
+name      = "hresetn"
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
 # Scan ports carry no functional data, so in func mode they get a small
 # external delay only to keep every path constrained.
 [[timing.port]]
@@ -77,12 +87,6 @@ to     = ["u_reset.u_fabric_main_sync.stage1", "u_reset.u_fabric_main_sync.stage
 reason = "rst_n into the clk domain's synchronizer and the hclk domain's copy"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["u_reset.main_aligned_n", "u_reset.part_reset_n"]
-reason = "assertion through the synchronizer's asynchronous clear: rst_n clears stage2 at once and the aligning registers take the low level on their next edge, while release reaches them only through stage2"
-
-[[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.cross_write", "u_ahb.cross_wdata", "u_ahb.cross_addr"]
 to     = ["u_bridge.cmd_write", "u_bridge.cmd_wdata", "u_bridge.cmd_addr"]
@@ -98,7 +102,7 @@ reason = "held by the clk half from before cross_ack rises, and taken by the hcl
 scheme = "other"
 from   = ["hresetn"]
 to     = ["u_ahb.ahb_hrdata", "u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.state"]
-reason = "the AHB response logic takes hresetn from the pin as a synchronous reset, so that the first transfer after reset is served; these registers already hold their reset values while the bus is idle, so an asynchronous release cannot make them metastable"
+reason = "the AHB response logic takes hresetn from the pin as a synchronous reset, so that the first transfer after reset is served; the SoC releases hresetn synchronously to hclk (Coppermine-EPN Integration Notes, section 3), and the constraints time it to these registers as an hclk input for setup and hold"
 
 [[inserted]]
 hold   = { scan_en = 0 }

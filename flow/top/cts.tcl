@@ -402,6 +402,7 @@ set hold_margin 5
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+hold_port_buffers cts
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -63,9 +63,12 @@ if {![on_step [expr {$part_width - 0.024}] $m5_pitch]} {
 # Partition origins lie on multiples of 0.432 um in x, the common multiple of
 # the 0.054 um site and the M5 pitch, and of 0.54 um (two rows) in y. The
 # core starts one such step in, so both grids count from the core edge too.
-# The margins round up onto these grids. The spine band carries every wire
-# between the partitions' pins and the spine below M6, since the partitions
-# own M1 to M5 over their outlines.
+# The spine band carries every wire between the partitions' pins and the
+# spine below M6, since the partitions own M1 to M5 over their outlines.
+# The height follows from the partitions, the band and the margins. The
+# width is 1.5 times the height: the west margin is half of what the
+# partitions and the channel leave, rounded down to the grid, and the east
+# margin takes the rest.
 set site_width   0.054
 set row_height   0.27
 set x_step       0.432
@@ -73,18 +76,23 @@ set y_step       0.54
 set margin       8.0
 set channel     10.0
 set spine_band  45.0
+set aspect       1.5
 
 set core_left   $x_step
 set core_bottom $y_step
-
-set west_x      [snap_down $margin $x_step]
-set east_x      [snap_up [expr {$west_x + $part_width + $channel}] $x_step]
-set die_width   [expr {$east_x + $part_width + $west_x}]
 
 set south_y     [snap_up $margin $y_step]
 set spine       [snap_up $spine_band $y_step]
 set north_y     [expr {$south_y + $part_height + $spine}]
 set die_height  [expr {$north_y + $part_height + $south_y}]
+
+set die_width   [expr {round($aspect * $die_height / $site_width) * $site_width}]
+set pair_width  [expr {[snap_up [expr {$part_width + $channel}] $x_step] + $part_width}]
+set west_x      [snap_down [expr {($die_width - $pair_width) / 2}] $x_step]
+set east_x      [expr {$west_x + $pair_width - $part_width}]
+if {$die_width - $east_x - $part_width < $west_x} {
+    error "floorplan: east margin narrower than the west margin"
+}
 
 set core_right  [expr {$die_width  - $core_left}]
 set core_top    [expr {$die_height - $core_bottom}]
@@ -172,6 +180,14 @@ set channel_west [expr {$west_x + $part_width + $part_halo}]
 set channel_east [expr {$east_x - $part_halo}]
 create_blockage -soft -region [list $channel_west $core_bottom $channel_east [expr {$south_y + $part_height}]]
 create_blockage -soft -region [list $channel_west $north_y $channel_east $core_top]
+
+# No port lies on the north edge, so no logic belongs in the north margin.
+# Left open, it took spine logic that overflowed the band, and the wires
+# back to the band crossed the north copies on M7. The blockage is soft,
+# since the taps stand in the margin's rows.
+set north_margin_bottom [expr {$north_y + $part_height + $part_halo}]
+create_blockage -soft -region [list [expr {$west_x - $part_halo}] $north_margin_bottom \
+    [expr {$east_x + $part_width + $part_halo}] $core_top]
 
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R \
@@ -333,23 +349,6 @@ set margin_east  [expr {$east_x + $part_width + $part_halo}]
 set margin_south [expr {$south_y - $part_halo}]
 set centre_half  20.0
 
-# Gather and broadcast registers at the die centre, with the register file,
-# whose response logic takes reg_ready and reg_rdata of all four copies
-# straight from their pins.
-guide centre [list [expr {$centre_x - $centre_half}] $spine_bottom [expr {$centre_x + $centre_half}] $spine_top] {
-    u_gather.* u_hyp.part_hyp_* u_hyp.u_broadcast_gate.* u_regs.*
-}
-
-# Pin registers in the margins
-guide hyp_pins [list $core_left $beat_low $margin_west $beat_high] {
-    u_hyp.pin_data* u_hyp.pin_valid* u_hyp.hyp_ready* u_hyp.u_pin_gate.*
-}
-
-foreach {lane begin end} $south_groups {
-    guide lane${lane}_pins [list $begin $core_bottom $end $margin_south] [list \
-        u_lane$lane.slot_data* u_lane$lane.slot_valid* u_lane$lane.rans_slot_ready* u_lane$lane.rans_res*]
-}
-
 proc logic_cone {pattern} {
     set cone {}
     set front {}
@@ -375,6 +374,55 @@ proc logic_cone {pattern} {
     }
     return [dict keys $cone]
 }
+
+proc load_cone {pattern} {
+    set cone {}
+    set front {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { lappend front $inst }
+    }
+    while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach sink [[$iterm getNet] getITerms] {
+                    if {![$sink isInputSignal]} continue
+                    set load [$sink getInst]
+                    if {[[$load getMaster] isBlock] || [[$load getMaster] isSequential]} continue
+                    if {[dict exists $cone $load]} continue
+                    dict set cone $load 1
+                    lappend next $load
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict keys $cone]
+}
+
+# Gather and broadcast registers at the die centre, with the register file,
+# whose response logic takes reg_ready and reg_rdata of all four copies
+# straight from their pins, and the clk half of the bus bridge, which feeds
+# the register file. The inverters and buffers behind the gather and
+# broadcast registers, and the register file's and bridge's own logic, go
+# with them. Left free, the placer spread that logic into the margins, and
+# its wires back to the partition pins took most of the M6 and M7 tracks
+# over the south copies.
+guide centre [list [expr {$centre_x - $centre_half}] $spine_bottom [expr {$centre_x + $centre_half}] $spine_top] {
+    u_gather.* u_hyp.part_hyp_* u_hyp.u_broadcast_gate.* u_regs.* u_bridge.*
+} [concat [load_cone u_gather.gin_data*] [load_cone u_hyp.part_hyp_data*] [logic_cone u_regs.*] [logic_cone u_bridge.*]]
+
+# Pin registers in the margins
+guide hyp_pins [list $core_left $beat_low $margin_west $beat_high] {
+    u_hyp.pin_data* u_hyp.pin_valid* u_hyp.hyp_ready* u_hyp.u_pin_gate.*
+}
+
+foreach {lane begin end} $south_groups {
+    guide lane${lane}_pins [list $begin $core_bottom $end $margin_south] [list \
+        u_lane$lane.slot_data* u_lane$lane.slot_valid* u_lane$lane.rans_slot_ready* u_lane$lane.rans_res*]
+}
+
 
 # The beat and position selects in front of the latent output register go
 # with it to the east margin. Placed beside the western alignment buffers,

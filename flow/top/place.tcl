@@ -50,8 +50,17 @@ foreach bterm [$block getBTerms] {
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set buffered 0
     foreach iterm [$net getITerms] {
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { [$iterm getInst] setDoNotTouch true }
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            [$iterm getInst] setDoNotTouch true
+            set buffered 1
+        }
+    }
+    # The net of a buffered data input is held too, so that no gate is
+    # rebuilt onto it ahead of the buffer.
+    if {$buffered && [$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk hclk}} {
+        $net setDoNotTouch true
     }
 }
 
@@ -73,6 +82,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+hold_port_buffers place
 detailed_placement
 check_placement -verbose
 

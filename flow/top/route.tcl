@@ -75,6 +75,7 @@ set hold_margin   5
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+hold_port_buffers route
 detailed_placement
 check_placement -verbose
 
@@ -94,6 +95,9 @@ if {[marker_count $drc_report] == 0} {
     detailed_route -top_routing_layer M7 -output_drc $drc_report -verbose 1
 }
 
+if {[hold_port_buffers route 0] > 0} {
+    error "route: routed repair left input ports with logic ahead of a buffer"
+}
 set antenna_count [check_antennas -report_file $top_dir/4_route_antenna.rpt]
 set wiring_faults [check_wiring]
 

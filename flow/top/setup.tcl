@@ -66,6 +66,24 @@ proc free_test_ports {} {
     unset_case_analysis $test_ports
     set_input_delay {*}[at_mean_arrival clk] -max 0 $test_ports
     set_input_delay {*}[at_mean_arrival clk] -min 0 $test_ports
+
+    # With test_mode free, rst_n reaches the clk registers behind its
+    # synchronizers through the test bypass, as in the shift mode, so it is
+    # timed like the test ports there.
+    set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports rst_n]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+
+    # With test_mode free, hresetn also reaches the clk register behind its
+    # synchronizer through the test bypass. Sign-off's functional mode cuts
+    # that crossing, and its shift mode times it at the shift period. The
+    # clk synchronizer's clears keep their own bound, which is more specific.
+    set_false_path -setup -from [get_ports hresetn] -to [get_clocks clk]
+
+    # The test ports are timed against clk, so their trees into the hclk
+    # registers would get the crossing's bound of one clk period. They
+    # change only between shift and capture, so those trees get the hclk
+    # period too.
+    set_max_delay [get_property [get_clocks hclk] period] -from $test_ports -to [get_clocks hclk]
 }
 
 # ----------------------------------------------------------------------------
@@ -101,4 +119,57 @@ proc check_untimed_ends {} {
         lappend unloaded $name
     }
     puts "setup: [llength $unloaded] unloaded input ports are the only unconstrained endpoints"
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Timing repair may rebuild a gate onto the port's own net and drop the
+# port buffer, and sign-off then finds a port that meets logic with no
+# buffer. Each input port keeps one buffer, which drives every other load.
+# After routing a new buffer would need new wires, so there the proc only
+# counts the ports that lack one. Clock ports have their trees, and the
+# chains' scan inputs go straight to their first flops.
+proc hold_port_buffers {stage {mend 1}} {
+    set block  [ord::get_db_block]
+    set stray  0
+    set index  0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[string match scan_in* [$bterm getName]]} continue
+        set buffer NULL
+        set loads  {}
+        set clock  0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1 }
+            if {$buffer eq "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+                set buffer $inst
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$clock || [llength $loads] == 0} continue
+        incr stray
+        if {!$mend} continue
+        if {$buffer eq "NULL"} {
+            $net setDoNotTouch false
+            set added [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$bterm getName] \
+                -buffer_name held_port_buffer_$index -net_name held_port_net_$index]
+            set buffer [$block findInst [get_full_name $added]]
+            $net setDoNotTouch true
+            incr index
+        } else {
+            set buffered [[$buffer findITerm Y] getNet]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $buffered
+            }
+        }
+        $buffer setDoNotTouch true
+    }
+    puts "$stage: $stray input ports with logic ahead of a buffer[expr {$mend ? ", each given one" : ""}]"
+    return $stray
 }
