@@ -133,11 +133,12 @@ $(PART_DIR)/final.gds: $(call stamp,$(PART_DIR)/final.odb scripts/def_to_gds.py)
 
 # Floorplan and scan targets on the placed DEF.
 part-check: $(PART_DIR)/2_place.odb
-	DEF=$(PART_DIR)/2_place.def openroad -exit scripts/check_floorplan.tcl \
+	DEF=$(PART_DIR)/2_place.def PLACED=1 openroad -exit scripts/check_floorplan.tcl \
 	    > $(PART_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	    grep check_floorplan: $(PART_DIR)/check_floorplan.log; exit $$status
 
-# The check must fail on a missing DEF and on a DEF with a turned SRAM.
+# The check must fail on a missing DEF, on a DEF with a turned SRAM and on
+# an outline padded to about 40% utilization.
 BAD_CASE := tests/fixtures/floorplan_bad
 part-check-bad: $(PART_DIR)/2_place.odb
 	@mkdir -p $(PART_DIR)/check_bad
@@ -148,7 +149,11 @@ part-check-bad: $(PART_DIR)/2_place.odb
 	! DEF=$(PART_DIR)/check_bad/turned.def openroad -exit scripts/check_floorplan.tcl \
 	    > $(PART_DIR)/check_bad/turned.log 2>&1
 	grep -F -q -f $(BAD_CASE)/expected.txt $(PART_DIR)/check_bad/turned.log
-	@echo "part-check-bad: the check failed on both bad inputs, as it must"
+	awk -f $(BAD_CASE)/padded_outline.awk $(PART_DIR)/2_place.def > $(PART_DIR)/check_bad/padded.def
+	! DEF=$(PART_DIR)/check_bad/padded.def PLACED=1 openroad -exit scripts/check_floorplan.tcl \
+	    > $(PART_DIR)/check_bad/padded.log 2>&1
+	grep -E "FAIL utilization (3[0-9]|4[0-4])\.[0-9] % is under 47\.0 %" $(PART_DIR)/check_bad/padded.log
+	@echo "part-check-bad: the check failed on every bad input, as it must"
 
 # Placed netlist against the RTL, with scan held off.
 part-equivalence: $(PART_DIR)/equivalence/verdict.txt
@@ -197,7 +202,7 @@ VIEW_CORNERS    := SS TT FF
 PART_VIEWS      := $(VIEWS_DIR)/epn_part.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/epn_part_$(corner).lib)
 VIEW_INPUTS     := $(PART_VIEW_DB) constraints/epn_part.sdc flow/top/setup.tcl flow/top/part_views.tcl
 
-.PHONY: top-views top-floorplan top-place top-image top-early ci-top
+.PHONY: top-views top-floorplan top-place top-image top-early top-check top-check-bad ci-top
 
 top-views:     $(PART_VIEWS)
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
@@ -249,8 +254,94 @@ top-early: $(TOP_DIR)/2_place.odb
 	    status=$$?; tail -5 $(TOP_DIR)/early.log; \
 	    grep -q "SIGNOFF PARTIAL" $(TOP_DIR)/early.log && exit $$status; exit 1
 
+# Outline ratio, the channels between west and east copies, and the grid
+# and pin tracks of every partition copy.
+top_check = DEF=$(1) PART_LEF=$(VIEWS_DIR)/epn_part.lef openroad -exit scripts/check_top_floorplan.tcl > $(2) 2>&1
+
+top-check: $(TOP_DIR)/2_place.odb
+	$(call top_check,$(TOP_DIR)/2_place.def,$(TOP_DIR)/check_floorplan.log); status=$$?; \
+	    grep check_top_floorplan: $(TOP_DIR)/check_floorplan.log; exit $$status
+
+# The check must fail on a missing DEF, on the 453.912 um wide outline of
+# the earlier top, on channels widened by 2.592 um, on a copy moved one site
+# east, off the M5 tracks, and on one moved one track east, off the grid.
+TOP_BAD_CASE := tests/fixtures/top_floorplan_bad
+TOP_BAD_DIR  := $(TOP_DIR)/check_bad
+move_copies   = awk -v copies=$(1) -v shift=$(2) -f $(TOP_BAD_CASE)/move_copies.awk $(TOP_DIR)/2_place.def > $(3)
+
+top-check-bad: $(TOP_DIR)/2_place.odb
+	@rm -rf $(TOP_BAD_DIR) && mkdir -p $(TOP_BAD_DIR)
+	! $(call top_check,$(TOP_BAD_DIR)/missing.def,$(TOP_BAD_DIR)/missing.log)
+	grep -q "FAIL no top DEF" $(TOP_BAD_DIR)/missing.log
+	sed -f $(TOP_BAD_CASE)/old_outline.sed $(TOP_DIR)/2_place.def > $(TOP_BAD_DIR)/old_outline.def
+	! $(call top_check,$(TOP_BAD_DIR)/old_outline.def,$(TOP_BAD_DIR)/old_outline.log)
+	grep -q "FAIL die 453.912 x [0-9.]* um is [0-9.]* um off a 1.5 ratio" $(TOP_BAD_DIR)/old_outline.log
+	$(call move_copies,u_part1$(comma)u_part3,2592,$(TOP_BAD_DIR)/wide_channel.def)
+	! $(call top_check,$(TOP_BAD_DIR)/wide_channel.def,$(TOP_BAD_DIR)/wide_channel.log)
+	grep -q "FAIL channel u_part0 to u_part1 is [0-9.]* um, over 12.000 um" $(TOP_BAD_DIR)/wide_channel.log
+	$(call move_copies,u_part1,54,$(TOP_BAD_DIR)/off_track.def)
+	! $(call top_check,$(TOP_BAD_DIR)/off_track.def,$(TOP_BAD_DIR)/off_track.log)
+	grep -q "FAIL u_part1/clk is off the M5 tracks" $(TOP_BAD_DIR)/off_track.log
+	$(call move_copies,u_part3,48,$(TOP_BAD_DIR)/off_grid.def)
+	! $(call top_check,$(TOP_BAD_DIR)/off_grid.def,$(TOP_BAD_DIR)/off_grid.log)
+	grep -q "FAIL u_part3 at .* is off the 0.054 x 0.270 um placement grid" $(TOP_BAD_DIR)/off_grid.log
+	@grep -h "FAIL" $(TOP_BAD_DIR)/*.log
+	@echo "top-check-bad: the check failed on every bad input, as it must"
+
+# Top nets on M6 and M7 over each partition copy, grouped by the start and
+# end of their worst setup path at SS. The report reads the routed top as it
+# stands and builds nothing. The parasitics are the routing stage's own
+# extraction, unless OVERFLY_SPEF names another (sign-off's SS.spef).
+OVERFLY_DIR      ?= $(TOP_DIR)/overfly
+OVERFLY_DEF      ?= $(TOP_DIR)/final.def
+OVERFLY_DB       ?= $(TOP_DIR)/final.odb
+OVERFLY_SPEF     ?= $(TOP_DIR)/final.spef
+OVERFLY_PART_LIB ?= build/part_views/epn_part_SS.lib
+OVERFLY_REPORT   ?= $(TOP_DIR)/overfly.rpt
+OVERFLY_KIT      := $(FLOW_HOME)/platforms/asap7
+
+overfly_wires = python3 scripts/partition_overfly.py wires --def $(1) --part-lef $(VIEWS_DIR)/epn_part.lef \
+    --tech-lef $(OVERFLY_KIT)/lef/asap7_tech_1x_201209.lef --tracks $(OVERFLY_KIT)/openRoad/make_tracks.tcl \
+    --wires $(2)/wires.json --net-list $(2)/nets.txt --cell-list $(2)/cells.txt
+overfly_report = python3 scripts/partition_overfly.py report --wires $(1)/wires.json --paths $(2) --report $(3)
+
+.PHONY: top-overfly top-overfly-bad
+
+# A layout that misses setup is reported all the same, so the timing run
+# passes on the script's closing line rather than on the timer's verdict.
+top-overfly:
+	@rm -rf $(OVERFLY_DIR) && mkdir -p $(OVERFLY_DIR)
+	$(call overfly_wires,$(OVERFLY_DEF),$(OVERFLY_DIR))
+	-OVERFLY_DB=$(OVERFLY_DB) OVERFLY_SPEF=$(OVERFLY_SPEF) OVERFLY_PART_LIB=$(OVERFLY_PART_LIB) \
+	    OVERFLY_NETS=$(OVERFLY_DIR)/nets.txt OVERFLY_CELLS=$(OVERFLY_DIR)/cells.txt \
+	    OVERFLY_PATHS=$(OVERFLY_DIR)/paths.tsv $(TIMING) scripts/partition_overfly.tcl > $(OVERFLY_DIR)/timing.log 2>&1
+	@grep "^partition_overfly: " $(OVERFLY_DIR)/timing.log
+	@grep -q "^partition_overfly: worst paths of .* written" $(OVERFLY_DIR)/timing.log
+	$(call overfly_report,$(OVERFLY_DIR),$(OVERFLY_DIR)/paths.tsv,$(OVERFLY_REPORT))
+	@sed -n '/^1\. Tracks/,/^3\. Groups/p' $(OVERFLY_REPORT) | sed '$$d'
+
+# The report must fail on a missing DEF, on a route statement that it cannot
+# read and on a net over a copy that has no path line. It needs the
+# top-overfly run of the same layout.
+OVERFLY_BAD_DIR := $(OVERFLY_DIR)/bad
+
+top-overfly-bad:
+	@rm -rf $(OVERFLY_BAD_DIR) && mkdir -p $(OVERFLY_BAD_DIR)
+	! $(call overfly_wires,$(OVERFLY_BAD_DIR)/missing.def,$(OVERFLY_BAD_DIR)) > $(OVERFLY_BAD_DIR)/missing.log
+	grep -q "FAIL no top DEF" $(OVERFLY_BAD_DIR)/missing.log
+	sed '0,/^ *NEW M7 (/s//      NEW M7 SPLIT (/' $(OVERFLY_DEF) > $(OVERFLY_BAD_DIR)/cut_route.def
+	! $(call overfly_wires,$(OVERFLY_BAD_DIR)/cut_route.def,$(OVERFLY_BAD_DIR)) > $(OVERFLY_BAD_DIR)/cut_route.log
+	grep -q "FAIL unparsed route of net .*: NEW M7 SPLIT (" $(OVERFLY_BAD_DIR)/cut_route.log
+	@rm -f $(OVERFLY_BAD_DIR)/cut_route.def
+	sed '2d' $(OVERFLY_DIR)/paths.tsv > $(OVERFLY_BAD_DIR)/short_paths.tsv
+	! $(call overfly_report,$(OVERFLY_DIR),$(OVERFLY_BAD_DIR)/short_paths.tsv,$(OVERFLY_BAD_DIR)/short.rpt) \
+	    > $(OVERFLY_BAD_DIR)/short_paths.log
+	grep -q "FAIL 1 nets over the copies have no path line" $(OVERFLY_BAD_DIR)/short_paths.log
+	@grep -h "FAIL" $(OVERFLY_BAD_DIR)/*.log
+	@echo "top-overfly-bad: the report failed on every bad input, as it must"
+
 # What continuous integration runs for the top.
-ci-top: top-place top-early
+ci-top: top-place top-check top-check-bad top-early
 
 # ----------------------------------------------------------------------------
 # Top clock tree
@@ -596,8 +687,9 @@ gather-latency:
 	    cat $(NETLIST_CHECK_DIR)/gather_latency.log; echo "gather-latency: $$((SECONDS - start)) s, exit $$status"; exit $$status
 
 # The Vt check must fail on a missing netlist or LEF, a cut netlist, a
-# netlist with no standard cell, a cell with no LEF size and a partition
-# whose scan flops are all SLVT.
+# netlist with no standard cell, a cell with no LEF size, a partition whose
+# scan flops are all SLVT and one whose small cells are all SLVT, which is
+# over the limit by count while its area share stays under it.
 VT_BAD_DIR := $(NETLIST_CHECK_DIR)/vt_bad
 vt-share-bad:
 	@rm -rf $(VT_BAD_DIR) && mkdir -p $(VT_BAD_DIR)
@@ -617,6 +709,10 @@ vt-share-bad:
 	! $(call vt_share,$(VT_BAD_DIR)/slvt_flops.v,$(CHECK_TOP_NETLIST),$(VT_BAD_DIR)/slvt_flops.log)
 	grep -q "^vt_share: partition epn_part .* over the limit" $(VT_BAD_DIR)/slvt_flops.log
 	grep -q "^vt_share: FAIL, SLVT above 35%" $(VT_BAD_DIR)/slvt_flops.log
+	sed -f $(VT_BAD)/slvt_small_cells.sed $(CHECK_PART_NETLIST) > $(VT_BAD_DIR)/slvt_small_cells.v
+	! $(call vt_share,$(VT_BAD_DIR)/slvt_small_cells.v,$(CHECK_TOP_NETLIST),$(VT_BAD_DIR)/slvt_small_cells.log)
+	grep -q "^vt_share: partition epn_part .* of cells  over the limit  (area .* um2, \([0-9]\|[12][0-9]\|3[0-4]\)\.[0-9]*%)" \
+	    $(VT_BAD_DIR)/slvt_small_cells.log
 	@grep -h "FAIL\|over the limit" $(VT_BAD_DIR)/*.log
 	@echo "vt-share-bad: the check failed on every bad input, as it must"
 
@@ -642,6 +738,166 @@ gather-latency-bad:
 	@echo "gather-latency-bad: the check failed on every bad input, as it must"
 
 # ============================================================================
+# ECO sources and function
+# ============================================================================
+# The frozen sources stay as they are. Every change of an ECO is a patch in
+# eco/, applied to a copy of the sources under build/eco/src, where the
+# model's tests and the bench run. The case files come into the copy by
+# their own patch, which is generated from the patched model and compared
+# with a fresh generation by the model's tests.
+ECO_DIR         := build/eco
+ECO_SRC         := $(ECO_DIR)/src
+ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
+ECO_MODEL_PATCH := eco/model_requant_rounding.patch
+ECO_CASES_PATCH := eco/cases_requant_rounding.patch
+ECO_TREE        := design.json $(sort $(wildcard designs/*.json) $(shell find rtl model tb tests -type f -not -name '*.pyc'))
+ECO_FROZEN_RTL  := $(abspath $(COMMON_RTL) $(PART_RTL) $(TOP_RTL))
+
+# Design descriptions for the sign-off command, with the patched RTL, bench,
+# cases and model of the copy and everything else as frozen.
+ECO_DESIGNS := $(ECO_DIR)/design_top.json $(ECO_DIR)/design_part.json
+
+# $(call eco_design,FROZEN,OUT)
+eco_design = python3 -c 'import json, sys; \
+    d = json.load(open(sys.argv[1])); src = sys.argv[3] + "/"; bench = d["bench"]; \
+    d["files"] = [src + f for f in d["files"]]; d["inc"] = [src + f for f in d["inc"]]; \
+    d["model"] = src + d["model"]; \
+    bench["files"] = [src + f for f in bench["files"]]; bench["inc"] = [src + f for f in bench["inc"]]; \
+    bench["data"] = [src + f for f in bench["data"]]; \
+    bench["plusargs"] = [run + " +cases=" + src + "tests/cases" for run in bench["plusargs"]]; \
+    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(1) $(2) $(ECO_SRC)
+
+# The ties that the frozen RTL must fail, as mean:shift, when the patched
+# bench runs on it (Coppermine-EPN Specification, section 3.2.1).
+ECO_FROZEN_TIES := -8.5:1 -8.5:10 -8.5:32 -8.5:43 -24.5:2 -24.5:15 -24.5:20 -40.5:1 -40.5:9 -40.5:38
+
+.PHONY: eco-src eco-cases-patch eco-model-test eco-model-test-bad eco-unit eco-unit-frozen \
+        eco-bench eco-bench-frozen eco-bench-frozen-bad eco-sim eco-sim-frozen
+
+eco-src: $(ECO_SRC)/.patched $(ECO_DESIGNS)
+
+$(HASH_DIR)/eco_src.list: LIST = $(ECO_TREE) $(ECO_PATCHES)
+# The copy is made beside the old one and then takes its place, so that a
+# run that reads the old copy loses it only for a moment.
+$(ECO_SRC)/.patched: $(HASH_DIR)/eco_src.list $(call stamp,$(ECO_TREE) $(ECO_PATCHES))
+	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	cp --parents $(ECO_TREE) $(ECO_SRC).new
+	for patch in $(ECO_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 -s -N --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || exit 1; \
+	done
+	touch $(ECO_SRC).new/.patched
+	rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
+
+$(ECO_DIR)/design_top.json: $(ECO_SRC)/.patched
+	@$(call eco_design,$(ECO_SRC)/design.json,$@) && echo "wrote $@"
+
+$(ECO_DIR)/design_part.json: $(ECO_SRC)/.patched
+	@$(call eco_design,$(ECO_SRC)/designs/epn_part.json,$@) && echo "wrote $@"
+
+# Writes the case patch again from the patched model. Run it after a change
+# to the model patch, and commit the result.
+ECO_GEN := $(ECO_DIR)/fn_gen
+eco-cases-patch:
+	rm -rf $(ECO_GEN) && mkdir -p $(ECO_GEN)/a $(ECO_GEN)/b
+	cp --parents $(filter model/% tests/cases/%,$(ECO_TREE)) $(ECO_GEN)/a
+	cp --parents $(filter model/% tests/cases/%,$(ECO_TREE)) $(ECO_GEN)/b
+	patch -p1 -s -N --fuzz=0 --no-backup-if-mismatch -d $(ECO_GEN)/b < $(ECO_MODEL_PATCH)
+	python3 $(ECO_GEN)/b/model/gen_cases.py --quiet
+	set -o pipefail; { echo "Rounding ECO: the test cases as the patched model generates them. Generated"; \
+	  echo "by make eco-cases-patch, never edited by hand."; echo; \
+	  cd $(ECO_GEN) && diff -ru --exclude=README.rst a/tests/cases b/tests/cases; [ $$? -eq 1 ]; } \
+	    | sed -e '/^diff -ru/d' -e 's/^\(---\|+++\) \([^\t]*\)\t.*/\1 \2/' > $(ECO_GEN)/cases.patch
+	mv $(ECO_GEN)/cases.patch $(ECO_CASES_PATCH)
+	@echo "$$(grep -c '^+++ ' $(ECO_CASES_PATCH)) case files in $(ECO_CASES_PATCH)"
+
+# The patched model's directed checks, which include a fresh generation of
+# the patched cases.
+eco-model-test: eco-src
+	cd $(ECO_SRC) && python3 model/test_model.py
+
+# They must fail with the frozen cases in place of the patched ones.
+ECO_MODEL_BAD := $(ECO_DIR)/fn_model_bad
+eco-model-test-bad: eco-src
+	rm -rf $(ECO_MODEL_BAD) && mkdir -p $(ECO_MODEL_BAD)
+	cp -r $(ECO_SRC)/model $(ECO_MODEL_BAD)
+	cp --parents $(filter tests/cases/%,$(ECO_TREE)) $(ECO_MODEL_BAD)
+	! (cd $(ECO_MODEL_BAD) && python3 model/test_model.py) > $(ECO_MODEL_BAD)/test.log 2>&1
+	grep -q "^FAIL: test_cases_decode_from_their_files" $(ECO_MODEL_BAD)/test.log
+	grep "^AssertionError: .* extremes/.*\.hex is stale" $(ECO_MODEL_BAD)/test.log
+	@echo "eco-model-test-bad: the checks failed on the frozen cases, as they must"
+
+# The requantizer's own bench, which sees the ties at its output, on the
+# patched RTL and on the frozen RTL, which must fail at -2.5, -1.5 and -0.5.
+# $(call eco_unit,FOLDER,RTL)
+eco_unit = rm -rf $(1) && mkdir -p $(1) \
+    && verilator --binary --timing -j 4 -Wno-fatal --top-module tb_epn_requant -Mdir $(1)/obj -o unit \
+        $(ECO_SRC)/tb/unit/tb_epn_requant.sv $(2) > $(1)/build.log 2>&1 \
+    && $(1)/obj/unit > $(1)/run.log 2>&1
+
+eco-unit: eco-src
+	@$(call eco_unit,$(ECO_DIR)/fn_unit,$(ECO_SRC)/rtl/part/epn_requant.v); status=$$?; \
+	    grep -h "^PASS\|^FAIL\|%Error" $(ECO_DIR)/fn_unit/build.log $(ECO_DIR)/fn_unit/run.log; exit $$status
+	@grep -q "^PASS tb_epn_requant" $(ECO_DIR)/fn_unit/run.log
+
+eco-unit-frozen: eco-src
+	@! { $(call eco_unit,$(ECO_DIR)/fn_unit_frozen,rtl/part/epn_requant.v); }
+	@grep "^FAIL" $(ECO_DIR)/fn_unit_frozen/run.log
+	@grep -q "^FAIL tb_epn_requant: " $(ECO_DIR)/fn_unit_frozen/run.log
+	@for acc in -5 -3 -1; do \
+	    grep -q "^FAIL cycle [0-9]*: acc $$acc mult 1 shift 1: " $(ECO_DIR)/fn_unit_frozen/run.log \
+	        || { echo "no failure at acc $$acc, shift 1"; exit 1; }; \
+	done
+	@echo "eco-unit-frozen: the frozen requantizer failed at the ties, as it must"
+
+# The patched bench on the patched RTL, every run, from the copy. The same
+# runs in the simulator follow below.
+ECO_BENCH = $(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk bench BENCH_DIR=$(abspath $(ECO_DIR))/$(1) $(2)
+ECO_SIM   = $(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk -f $(CURDIR)/tools/sim.mk sim-bench \
+                SIM_DIR=$(abspath $(ECO_DIR))/$(1) $(2)
+
+eco-bench: eco-src
+	@start=$$SECONDS; $(call ECO_BENCH,fn_bench) > $(ECO_DIR)/fn_bench.log 2>&1; status=$$?; \
+	    cat $(ECO_DIR)/fn_bench.log; echo "eco-bench: $$((SECONDS - start)) s, exit $$status"; exit $$status
+
+# $(call eco_frozen_verdict,RUNS) passes when the extremes run alone failed,
+# every error in it lies on a half-point tie, and each tie of
+# ECO_FROZEN_TIES failed.
+eco_frozen_verdict = missing=0; \
+    grep -q "^FAIL  test=extremes " $(1).log \
+    && [ "$$(grep -c '^FAIL ' $(1).log)" -eq 1 ] \
+    && grep -q "^ERROR .*(half-point " $(1)/logs/test=extremes.log \
+    && ! grep "^ERROR " $(1)/logs/test=extremes.log | grep -q -v "(half-point " \
+    && for tie in $(ECO_FROZEN_TIES); do \
+           grep -q "(half-point $${tie%:*} at shift $${tie\#*:}): got" $(1)/logs/test=extremes.log \
+               || { echo "no failure at the tie $${tie%:*} at shift $${tie\#*:}"; missing=1; }; \
+       done && [ $$missing -eq 0 ]
+
+# The patched bench on the frozen RTL must fail, at the half-point ties
+# alone.
+eco-bench-frozen: eco-src
+	@start=$$SECONDS; ! $(call ECO_BENCH,fn_frozen,BENCH_RTL="$(ECO_FROZEN_RTL)") > $(ECO_DIR)/fn_frozen.log 2>&1; \
+	    status=$$?; cat $(ECO_DIR)/fn_frozen.log; echo "eco-bench-frozen: $$((SECONDS - start)) s"; exit $$status
+	@$(call eco_frozen_verdict,$(ECO_DIR)/fn_frozen)
+	@grep -m 12 "^ERROR " $(ECO_DIR)/fn_frozen/logs/test=extremes.log
+	@echo "eco-bench-frozen: the frozen RTL failed at the half-point ties alone, as it must"
+
+# The same verdict must fail on the runs of the patched RTL, which pass.
+eco-bench-frozen-bad: eco-bench
+	! { $(call eco_frozen_verdict,$(ECO_DIR)/fn_bench); }
+	@echo "eco-bench-frozen-bad: the verdict failed on a passing bench, as it must"
+
+eco-sim: eco-src
+	@start=$$SECONDS; $(call ECO_SIM,fn_sim) > $(ECO_DIR)/fn_sim.log 2>&1; status=$$?; \
+	    cat $(ECO_DIR)/fn_sim.log; echo "eco-sim: $$((SECONDS - start)) s, exit $$status"; exit $$status
+
+eco-sim-frozen: eco-src
+	@start=$$SECONDS; ! $(call ECO_SIM,fn_sim_frozen,BENCH_RTL="$(ECO_FROZEN_RTL)") > $(ECO_DIR)/fn_sim_frozen.log 2>&1; \
+	    status=$$?; cat $(ECO_DIR)/fn_sim_frozen.log; echo "eco-sim-frozen: $$((SECONDS - start)) s"; exit $$status
+	@$(call eco_frozen_verdict,$(ECO_DIR)/fn_sim_frozen)
+	@echo "eco-sim-frozen: the frozen RTL failed at the half-point ties alone, as it must"
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 # Every level from its sources to GDS, the sign-off command at each level,
@@ -650,7 +906,8 @@ gather-latency-bad:
 # an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-part signoff-top signoff-checks part-check-routed part-check-routed-bad
+.PHONY: signoff signoff-part signoff-top signoff-checks part-check-routed part-check-routed-bad top-check-routed \
+        ir-drop-sum ir-drop-sum-bad
 
 signoff-part: $(PART_DIR)/final.gds
 	signoff run signoff/epn_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/epn_part \
@@ -674,24 +931,68 @@ part-check-routed: $(PART_DIR)/final.odb
 	    > $(PART_DIR)/check_floorplan_routed.log 2>&1; status=$$?; \
 	    grep check_floorplan: $(PART_DIR)/check_floorplan_routed.log; exit $$status
 
-# It must fail on a signal wire above M5.
+# It must fail on a signal wire above M5 and on a padded outline.
 part-check-routed-bad: $(PART_DIR)/final.odb
 	@mkdir -p $(PART_DIR)/check_bad
 	sed -f $(BAD_CASE)/raised_wire.sed $(PART_DIR)/final.def > $(PART_DIR)/check_bad/raised.def
 	! DEF=$(PART_DIR)/check_bad/raised.def openroad -exit scripts/check_floorplan.tcl \
 	    > $(PART_DIR)/check_bad/raised.log 2>&1
 	grep "FAIL net .* is routed above M5" $(PART_DIR)/check_bad/raised.log
+	awk -f $(BAD_CASE)/padded_outline.awk $(PART_DIR)/final.def > $(PART_DIR)/check_bad/padded_routed.def
+	! DEF=$(PART_DIR)/check_bad/padded_routed.def openroad -exit scripts/check_floorplan.tcl \
+	    > $(PART_DIR)/check_bad/padded_routed.log 2>&1
+	grep -E "FAIL utilization (3[0-9]|4[0-9])\.[0-9] % is under 52\.0 %" $(PART_DIR)/check_bad/padded_routed.log
+
+# The top's outline and copies once more on the routed top.
+top-check-routed: $(TOP_DIR)/final.odb
+	$(call top_check,$(TOP_DIR)/final.def,$(TOP_DIR)/check_floorplan_routed.log); status=$$?; \
+	    grep check_top_floorplan: $(TOP_DIR)/check_floorplan_routed.log; exit $$status
+
+# The static drops of both levels add, and the sum of the worst drops of a
+# rail must stay within 3%.
+IR_SUM_DIR := $(SIGNOFF_OUT)/ir_drop_sum
+IR_BAD     := tests/fixtures/ir_bad
+ir_drop_sum = python3 scripts/ir_drop_sum.py --part $(1) --top $(2) > $(3) 2>&1
+
+ir-drop-sum:
+	@mkdir -p $(IR_SUM_DIR)
+	@$(call ir_drop_sum,$(SIGNOFF_OUT)/epn_part/report.json,$(SIGNOFF_OUT)/epn_top/report.json,$(IR_SUM_DIR)/sum.log); \
+	    status=$$?; cat $(IR_SUM_DIR)/sum.log; exit $$status
+
+# It must fail on a missing report, a report whose VSS figure is removed and
+# a top VDD drop of 2.9%, which takes the sum over 3%.
+ir-drop-sum-bad:
+	@rm -rf $(IR_SUM_DIR)/bad && mkdir -p $(IR_SUM_DIR)/bad
+	! $(call ir_drop_sum,$(IR_SUM_DIR)/bad/missing.json,$(SIGNOFF_OUT)/epn_top/report.json,$(IR_SUM_DIR)/bad/missing.log)
+	grep -q "FAIL no partition report at" $(IR_SUM_DIR)/bad/missing.log
+	python3 $(IR_BAD)/edit_report.py --report $(SIGNOFF_OUT)/epn_top/report.json --rail VSS \
+	    --out $(IR_SUM_DIR)/bad/no_figure.json
+	! $(call ir_drop_sum,$(SIGNOFF_OUT)/epn_part/report.json,$(IR_SUM_DIR)/bad/no_figure.json,$(IR_SUM_DIR)/bad/no_figure.log)
+	grep -q "FAIL top report .*: no drop figure for VSS" $(IR_SUM_DIR)/bad/no_figure.log
+	python3 $(IR_BAD)/edit_report.py --report $(SIGNOFF_OUT)/epn_top/report.json --rail VDD --set 2.9 \
+	    --out $(IR_SUM_DIR)/bad/high.json
+	! $(call ir_drop_sum,$(SIGNOFF_OUT)/epn_part/report.json,$(IR_SUM_DIR)/bad/high.json,$(IR_SUM_DIR)/bad/high.log)
+	grep -q "^ir_drop_sum: VDD .* over the limit" $(IR_SUM_DIR)/bad/high.log
+	grep -q "^ir_drop_sum: FAIL, above 3%" $(IR_SUM_DIR)/bad/high.log
+	@grep -h "FAIL\|over the limit" $(IR_SUM_DIR)/bad/*.log
+	@echo "ir-drop-sum-bad: the check failed on every bad input, as it must"
 
 signoff-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory part-check-routed part-check-routed-bad || status=1; \
+	for check in top-check-routed ir-drop-sum ir-drop-sum-bad; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	for check in flat-timing clock-skew; do \
 	    $(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || status=1; \
 	done; \
 	for check in vt-share gather-latency; do \
 	    $(MAKE) --no-print-directory $$check $(ROUTED_NETLISTS) || status=1; \
 	done; \
-	for check in top-scan-sim-routed; do \
+	for check in top-scan-sim-routed sim-xcheck; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	for check in handoff handoff-check handoff-check-bad; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -701,5 +1002,569 @@ signoff:
 	@status=0; \
 	for step in signoff-part signoff-top signoff-checks; do \
 	    $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# The views of each set are written into build/handoff/SET from the layouts
+# that its sign-off runs judged: their GDS, their export of the judged DEF
+# and netlist, their extraction and the partition views. The ECO set reads
+# the folders below, and fails with the list of missing inputs until they
+# exist.
+HANDOFF_DIR     := build/handoff
+HANDOFF_SETS    ?= frozen eco
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS TT FF
+
+HANDOFF_FROZEN_CONSTRAINTS  ?= constraints
+HANDOFF_FROZEN_PART_GDS     ?= $(PART_DIR)/final.gds
+HANDOFF_FROZEN_TOP_GDS      ?= $(TOP_DIR)/final.gds
+HANDOFF_FROZEN_VIEWS        ?= $(TREE_VIEWS_DIR)
+HANDOFF_FROZEN_PART_SIGNOFF ?= $(SIGNOFF_OUT)/epn_part
+HANDOFF_FROZEN_TOP_SIGNOFF  ?= $(SIGNOFF_OUT)/epn_top
+
+HANDOFF_ECO_CONSTRAINTS     ?= constraints
+HANDOFF_ECO_PART_GDS        ?= build/eco/part/final.gds
+HANDOFF_ECO_TOP_GDS         ?= build/eco/top/final.gds
+HANDOFF_ECO_VIEWS           ?= build/eco/part_views
+HANDOFF_ECO_PART_SIGNOFF    ?= build/eco/signoff_part
+HANDOFF_ECO_TOP_SIGNOFF     ?= build/eco/signoff_top
+
+# Views of one set, relative to its folder. The table of the Coppermine-EPN
+# Integration Notes, section 1, must name the same files.
+HANDOFF_SDC   := $(foreach level,epn_part epn_top,$(foreach mode,$(HANDOFF_MODES),\
+                     $(foreach corner,$(HANDOFF_CORNERS),sdc/$(level)_$(mode)_$(corner).sdc)))
+HANDOFF_VIEWS := gds/epn_part.gds gds/epn_top.gds lef/epn_part.lef \
+                 $(foreach corner,$(HANDOFF_CORNERS),lib/epn_part_$(corner).lib) \
+                 netlist/epn_part.v netlist/epn_top.v \
+                 $(foreach level,epn_part epn_top,$(foreach corner,$(HANDOFF_CORNERS),spef/$(level)_$(corner).spef)) \
+                 $(HANDOFF_SDC) \
+                 $(foreach level,epn_part epn_top,$(foreach mode,$(HANDOFF_MODES),budgets/$(level)_$(mode).sdc)) \
+                 pins/epn_part_pins.csv pins/epn_top_pins.csv
+
+HANDOFF_SCRIPTS := scripts/plain_sdc.tcl scripts/plain_sdc_read.tcl scripts/pin_order.py
+
+.PHONY: handoff handoff-check handoff-check-bad $(addprefix handoff-,$(HANDOFF_SETS))
+
+uppercase = $(shell echo $(1) | tr a-z A-Z)
+
+# Inputs are named by absolute path, so that the hand-off never starts the
+# layout rules that write them: a judged layout is read, never rebuilt.
+handoff_in = $(abspath $(1))
+
+# $(call handoff_set,SET,PREFIX) defines the views of one set.
+define handoff_set
+HANDOFF_$(2)_OUT      := $(HANDOFF_DIR)/$(1)
+HANDOFF_$(2)_PART_LAY := $$(HANDOFF_$(2)_PART_SIGNOFF)/layout
+HANDOFF_$(2)_TOP_LAY  := $$(HANDOFF_$(2)_TOP_SIGNOFF)/layout
+
+# View and source, in the order of HANDOFF_VIEWS.
+HANDOFF_$(2)_SOURCES := \
+    gds/epn_part.gds=$$(HANDOFF_$(2)_PART_GDS) gds/epn_top.gds=$$(HANDOFF_$(2)_TOP_GDS) \
+    lef/epn_part.lef=$$(HANDOFF_$(2)_VIEWS)/epn_part.lef \
+    $$(foreach corner,$$(HANDOFF_CORNERS),lib/epn_part_$$(corner).lib=$$(HANDOFF_$(2)_VIEWS)/epn_part_$$(corner).lib) \
+    netlist/epn_part.v=$$(HANDOFF_$(2)_PART_LAY)/final.v netlist/epn_top.v=$$(HANDOFF_$(2)_TOP_LAY)/final.v \
+    $$(foreach corner,$$(HANDOFF_CORNERS),spef/epn_part_$$(corner).spef=$$(HANDOFF_$(2)_PART_SIGNOFF)/parasitics/$$(corner).spef) \
+    $$(foreach corner,$$(HANDOFF_CORNERS),spef/epn_top_$$(corner).spef=$$(HANDOFF_$(2)_TOP_SIGNOFF)/parasitics/$$(corner).spef) \
+    $$(foreach view,$$(filter sdc/epn_part_%,$$(HANDOFF_SDC)),\
+        $$(view)=$$(HANDOFF_$(2)_PART_LAY)/final.def+$$(HANDOFF_$(2)_CONSTRAINTS)/epn_part.sdc) \
+    $$(foreach view,$$(filter sdc/epn_top_%,$$(HANDOFF_SDC)),\
+        $$(view)=$$(HANDOFF_$(2)_TOP_LAY)/final.def+$$(HANDOFF_$(2)_CONSTRAINTS)/epn_top.sdc) \
+    $$(foreach level,epn_part epn_top,$$(foreach mode,$$(HANDOFF_MODES),\
+        budgets/$$(level)_$$(mode).sdc=$$(HANDOFF_$(2)_CONSTRAINTS)/$$(level).sdc)) \
+    pins/epn_part_pins.csv=$$(HANDOFF_$(2)_PART_LAY)/final.def pins/epn_top_pins.csv=$$(HANDOFF_$(2)_TOP_LAY)/final.def
+
+HANDOFF_$(2)_INPUTS := $$(call handoff_in,$$(sort $$(filter-out $$(HANDOFF_DIR)/%,$$(foreach pair,$$(HANDOFF_$(2)_SOURCES),\
+    $$(subst +, ,$$(word 2,$$(subst =, ,$$(pair)))))) $$(HANDOFF_$(2)_PART_SIGNOFF)/report.json \
+    $$(HANDOFF_$(2)_TOP_SIGNOFF)/report.json))
+
+# Every input is looked for first, and all that are missing are listed.
+handoff-$(1):
+	@missing=0; for file in $$(HANDOFF_$(2)_INPUTS); do \
+	    [ -s $$$$file ] || { echo "handoff: $(1): missing input $$$${file#$(CURDIR)/}"; missing=1; }; \
+	done; \
+	[ $$$$missing -eq 0 ] || { echo "handoff: FAIL $(1) set not written, its inputs are missing"; exit 1; }
+	@start=$$$$SECONDS; $$(MAKE) --no-print-directory -j $$(TOOL_THREADS) $$(HANDOFF_$(2)_OUT)/MANIFEST.tsv; \
+	    status=$$$$?; echo "handoff: $(1) set took $$$$((SECONDS - start)) s, exit $$$$status"; exit $$$$status
+
+# A GDS, abstract or timing view is taken only if the sign-off runs judged
+# it, so that a layout written again after them leaves the set as it is.
+$$(HANDOFF_$(2)_OUT)/gds/epn_part.gds: $$(call handoff_in,$$(HANDOFF_$(2)_PART_GDS))
+	$$(call handoff_judged,$(2))
+$$(HANDOFF_$(2)_OUT)/gds/epn_top.gds: $$(call handoff_in,$$(HANDOFF_$(2)_TOP_GDS))
+	$$(call handoff_judged,$(2))
+$$(HANDOFF_$(2)_OUT)/lef/epn_part.lef: $$(call handoff_in,$$(HANDOFF_$(2)_VIEWS)/epn_part.lef)
+	$$(call handoff_judged,$(2))
+$$(HANDOFF_$(2)_OUT)/lib/epn_part_%.lib: $$(call handoff_in,$$(HANDOFF_$(2)_VIEWS))/epn_part_%.lib
+	$$(call handoff_judged,$(2))
+$$(HANDOFF_$(2)_OUT)/netlist/epn_part.v: $$(call handoff_in,$$(HANDOFF_$(2)_PART_LAY)/final.v)
+	@mkdir -p $$(@D) && cp $$< $$@
+$$(HANDOFF_$(2)_OUT)/netlist/epn_top.v: $$(call handoff_in,$$(HANDOFF_$(2)_TOP_LAY)/final.v)
+	@mkdir -p $$(@D) && cp $$< $$@
+$$(HANDOFF_$(2)_OUT)/spef/epn_part_%.spef: $$(call handoff_in,$$(HANDOFF_$(2)_PART_SIGNOFF))/parasitics/%.spef
+	@mkdir -p $$(@D) && cp $$< $$@
+$$(HANDOFF_$(2)_OUT)/spef/epn_top_%.spef: $$(call handoff_in,$$(HANDOFF_$(2)_TOP_SIGNOFF))/parasitics/%.spef
+	@mkdir -p $$(@D) && cp $$< $$@
+
+$$(HANDOFF_$(2)_OUT)/pins/epn_part_pins.csv: $$(call handoff_in,$$(HANDOFF_$(2)_PART_LAY)/final.def) scripts/pin_order.py
+	@mkdir -p $$(@D)
+	@python3 scripts/pin_order.py --def $$(HANDOFF_$(2)_PART_LAY)/final.def --level epn_part --out $$@
+$$(HANDOFF_$(2)_OUT)/pins/epn_top_pins.csv: $$(call handoff_in,$$(HANDOFF_$(2)_TOP_LAY)/final.def) scripts/pin_order.py
+	@mkdir -p $$(@D)
+	@python3 scripts/pin_order.py --def $$(HANDOFF_$(2)_TOP_LAY)/final.def --level epn_top --out $$@
+
+# Plain SDC of each level, mode and corner, written from the helper's
+# constraints on the judged layout, then read back in OpenSTA on the judged
+# netlist. Each corner's session also writes the port budgets, which must
+# agree.
+$$(HANDOFF_$(2)_OUT)/sdc/epn_part_%.sdc: \
+        $$(call handoff_in,$$(addprefix $$(HANDOFF_$(2)_PART_LAY)/,final.def final.v) $$(HANDOFF_$(2)_PART_SIGNOFF)/report.json \
+            $$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF_$(2)_PART_SIGNOFF)/parasitics/$$(corner).spef)) \
+        $$(HANDOFF_$(2)_CONSTRAINTS)/epn_part.sdc $$(HANDOFF_SCRIPTS)
+	$$(call handoff_sdc,epn_part,$$*,$$(HANDOFF_$(2)_OUT),$$(HANDOFF_$(2)_PART_SIGNOFF),$$(HANDOFF_$(2)_VIEWS),$$(HANDOFF_$(2)_CONSTRAINTS))
+
+$$(HANDOFF_$(2)_OUT)/sdc/epn_top_%.sdc: \
+        $$(call handoff_in,$$(addprefix $$(HANDOFF_$(2)_TOP_LAY)/,final.def final.v) $$(HANDOFF_$(2)_TOP_SIGNOFF)/report.json \
+            $$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF_$(2)_TOP_SIGNOFF)/parasitics/$$(corner).spef \
+                $$(HANDOFF_$(2)_VIEWS)/epn_part_$$(corner).lib) $$(HANDOFF_$(2)_VIEWS)/epn_part.lef) \
+        $$(HANDOFF_$(2)_CONSTRAINTS)/epn_top.sdc $$(HANDOFF_SCRIPTS)
+	$$(call handoff_sdc,epn_top,$$*,$$(HANDOFF_$(2)_OUT),$$(HANDOFF_$(2)_TOP_SIGNOFF),$$(HANDOFF_$(2)_VIEWS),$$(HANDOFF_$(2)_CONSTRAINTS))
+
+$$(HANDOFF_$(2)_OUT)/budgets/%.sdc: $$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF_$(2)_OUT)/sdc/%_$$(corner).sdc)
+	@mkdir -p $$(@D)
+	@for corner in $$(HANDOFF_CORNERS); do \
+	    cmp -s $$(HANDOFF_$(2)_OUT)/logs/$$*_SS.budgets.sdc $$(HANDOFF_$(2)_OUT)/logs/$$*_$$$$corner.budgets.sdc \
+	        || { echo "handoff: FAIL $$* port budgets at $$$$corner differ from SS"; exit 1; }; \
+	done
+	@cp $$(HANDOFF_$(2)_OUT)/logs/$$*_SS.budgets.sdc $$@
+
+# The manifest is written last, once every view is in place.
+$$(HANDOFF_$(2)_OUT)/MANIFEST.tsv: $$(addprefix $$(HANDOFF_$(2)_OUT)/,$$(HANDOFF_VIEWS))
+	@{ echo "# Generated by make handoff; do not edit. View, bytes, SHA-256, source and its SHA-256."; \
+	  for pair in $$(HANDOFF_$(2)_SOURCES); do \
+	      view=$$$${pair%%=*}; sources=$$$${pair#*=}; file=$$(HANDOFF_$(2)_OUT)/$$$$view; \
+	      sums=$$$$(sha256sum $$$${sources//+/ } | cut -d' ' -f1 | paste -sd+); \
+	      printf '%s\t%s\t%s\t%s\t%s\n' $$$$view $$$$(stat -c %s $$$$file) $$$$(sha256sum $$$$file | cut -d' ' -f1) \
+	          $$$$sources $$$$sums; \
+	  done; } > $$@.tmp && mv $$@.tmp $$@
+	@echo "handoff: $(1) set written to $$(HANDOFF_$(2)_OUT)"
+endef
+
+# $(call handoff_judged,PREFIX) copies the first prerequisite to the target
+# if the set's sign-off runs judged it.
+define handoff_judged
+	@mkdir -p $(@D) && cp $< $@.tmp
+	@python3 scripts/handoff_check.py --judge $@.tmp --reports $(call handoff_reports,$(1)) \
+	    || { rm -f $@.tmp; echo "handoff: FAIL $< is not the file that the sign-off runs judged"; exit 1; }
+	@mv $@.tmp $@
+endef
+
+# $(call handoff_sdc,LEVEL,MODE_CORNER,OUT,SIGNOFF,VIEWS,CONSTRAINTS) writes
+# one plain SDC and reads it back.
+define handoff_sdc
+	@mkdir -p $(3)/sdc $(3)/logs
+	@mode_corner=$(2); mode=$${mode_corner%_*}; corner=$${mode_corner#*_}; \
+	PLAIN_LEVEL=$(1) PLAIN_MODE=$$mode PLAIN_CORNER=$$corner PLAIN_DEF=$(4)/layout/final.def PLAIN_SDC=$(6)/$(1).sdc \
+	    PLAIN_SDC_NAME="constraints/$(1).sdc, SHA-256 $$(sha256sum $(6)/$(1).sdc | cut -c1-12)" \
+	    PLAIN_SPEF=$(4)/parasitics/$$corner.spef PLAIN_VIEWS=$(5) PLAIN_OUT=$(3)/sdc/$(1)_$(2).sdc \
+	    PLAIN_BUDGETS=$(3)/logs/$(1)_$${mode}_$${corner}.budgets.sdc PLAIN_RECORD=$(3)/logs/$(1)_$(2).tsv \
+	    $(TIMING) scripts/plain_sdc.tcl > $(3)/logs/$(1)_$(2).log 2>&1 \
+	    || { tail -5 $(3)/logs/$(1)_$(2).log; rm -f $(3)/sdc/$(1)_$(2).sdc; exit 1; }; \
+	READ_LEVEL=$(1) READ_MODE=$$mode READ_CORNER=$$corner READ_NETLIST=$(4)/layout/final.v \
+	    READ_SPEF=$(4)/parasitics/$$corner.spef READ_PART_LIB=$(5)/epn_part_$$corner.lib \
+	    READ_SDC=$(3)/sdc/$(1)_$(2).sdc READ_RECORD=$(3)/logs/$(1)_$(2).tsv READ_SIGNOFF=$(4)/report.json \
+	    READ_REPORT=$(3)/logs/$(1)_$(2).read.rpt \
+	    sta -no_splash -exit scripts/plain_sdc_read.tcl > $(3)/logs/$(1)_$(2).read.log 2>&1; status=$$?; \
+	grep "^plain_sdc_read: \(FAIL\|slack\|setup\|hold\)" $(3)/logs/$(1)_$(2).read.log | sed "s/^plain_sdc_read:/$(1) $(2)/"; \
+	[ $$status -eq 0 ] || { rm -f $(3)/sdc/$(1)_$(2).sdc; exit 1; }
+endef
+
+$(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_set,$(set),$(call uppercase,$(set)))))
+
+# Both sets, the frozen one first. Where both exist, the views that the ECO
+# changed are listed.
+handoff:
+	@status=0; \
+	for set in $(HANDOFF_SETS); do $(MAKE) --no-print-directory handoff-$$set || status=1; done; \
+	if [ -f $(HANDOFF_DIR)/frozen/MANIFEST.tsv ] && [ -f $(HANDOFF_DIR)/eco/MANIFEST.tsv ]; then \
+	    awk -F'\t' '/^#/ { next } FNR == NR { frozen[$$1] = $$3; next } \
+	        { print $$1 "\t" ($$3 == frozen[$$1] ? "same" : "differs") }' \
+	        $(HANDOFF_DIR)/frozen/MANIFEST.tsv $(HANDOFF_DIR)/eco/MANIFEST.tsv > $(HANDOFF_DIR)/differences.tsv; \
+	    echo "handoff: $$(grep -c differs $(HANDOFF_DIR)/differences.tsv) views differ between the sets"; \
+	fi; \
+	exit $$status
+
+# Every view of HANDOFF_VIEWS, in each set and in the table of the
+# integration notes, present, of its kind and as in the manifest, taken
+# from what the set's sign-off runs judged, and every plain SDC read in
+# OpenSTA without a message.
+handoff_check = python3 scripts/handoff_check.py --dir $(1) --doc doc/integration.rst \
+    --reports $(2) --views $(HANDOFF_VIEWS) > $(3) 2>&1
+
+handoff_reports = $(addsuffix /report.json,$(HANDOFF_$(1)_PART_SIGNOFF) $(HANDOFF_$(1)_TOP_SIGNOFF))
+
+handoff-check:
+	@status=0; $(foreach set,$(HANDOFF_SETS),$(call handoff_check,$(HANDOFF_DIR)/$(set),$(call handoff_reports,$(call \
+	    uppercase,$(set))),$(HANDOFF_DIR)/check_$(set).log) || status=1; cat $(HANDOFF_DIR)/check_$(set).log;) exit $$status
+
+# The check must pass on the frozen set as it stands, and fail on copies of
+# it with one Liberty view removed and with a plain SDC replaced by the
+# helper's constraints.
+HANDOFF_BAD_DIR     := $(HANDOFF_DIR)/check_bad
+HANDOFF_BAD_REPORTS := $(call handoff_reports,FROZEN)
+handoff-check-bad:
+	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
+	$(call handoff_check,$(HANDOFF_DIR)/frozen,$(HANDOFF_BAD_REPORTS),$(HANDOFF_BAD_DIR)/frozen.log) \
+	    || { cat $(HANDOFF_BAD_DIR)/frozen.log; exit 1; }
+	cp -al $(HANDOFF_DIR)/frozen $(HANDOFF_BAD_DIR)/missing_view
+	rm $(HANDOFF_BAD_DIR)/missing_view/lib/epn_part_TT.lib
+	! $(call handoff_check,$(HANDOFF_BAD_DIR)/missing_view,$(HANDOFF_BAD_REPORTS),$(HANDOFF_BAD_DIR)/missing_view.log)
+	grep -q "FAIL missing view lib/epn_part_TT.lib" $(HANDOFF_BAD_DIR)/missing_view.log
+	cp -al $(HANDOFF_DIR)/frozen $(HANDOFF_BAD_DIR)/helper_sdc
+	rm $(HANDOFF_BAD_DIR)/helper_sdc/sdc/epn_part_func_SS.sdc
+	cp constraints/epn_part.sdc $(HANDOFF_BAD_DIR)/helper_sdc/sdc/epn_part_func_SS.sdc
+	! $(call handoff_check,$(HANDOFF_BAD_DIR)/helper_sdc,$(HANDOFF_BAD_REPORTS),$(HANDOFF_BAD_DIR)/helper_sdc.log)
+	grep -q "FAIL sdc/epn_part_func_SS.sdc still calls at_mean_arrival" $(HANDOFF_BAD_DIR)/helper_sdc.log
+	@grep -h "FAIL" $(HANDOFF_BAD_DIR)/*.log
+	@echo "handoff-check-bad: the check failed on both bad inputs, as it must"
+
+# ============================================================================
+# Partition ECO
+# ============================================================================
+# The rounding change is laid into the routed, signed-off partition. The
+# patched sources are synthesized again, the fan-in cones of the registers
+# that the change reaches replace the old ones in the frozen database, and
+# only the new cells are placed and their nets routed. The frozen netlist,
+# database and DEF are read as they stand and never rebuilt from here.
+ECO_SYN_DIR        := $(ECO_DIR)/syn
+ECO_PART_DIR       := $(ECO_DIR)/part
+ECO_PART_RTL       := $(addprefix $(ECO_SRC)/,$(COMMON_RTL) $(PART_RTL))
+ECO_FROZEN_NETLIST := $(SYN_DIR)/epn_part/synth.v
+ECO_FROZEN_DB      := $(PART_DIR)/final.odb
+ECO_FROZEN_DEF     := $(PART_DIR)/final.def
+
+# The patch reaches the next state of the rounded register alone.
+ECO_REGISTERS := u_compute.u_layer_output.u_requant.rounded[*
+ECO_LIMIT_PCT := 2
+ECO_LEFS      := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+ECO_FUNCTIONS := $(filter-out %_SEQ_RVT_SS_nldm_220123.lib,$(filter %_RVT_SS_nldm_220122.lib.gz %_RVT_SS_nldm_211120.lib.gz,$(CELL_LIBS)))
+
+# $(call eco_frozen_input,FILE) stops a recipe on a missing frozen file.
+eco_frozen_input = test -f $(1) || { echo "eco: FAIL no frozen input $(1)"; exit 1; }
+
+# $(call eco_cones,FROZEN,REGISTERS,OUT)
+eco_cones = python3 scripts/eco_cones.py --frozen $(1) --new $(ECO_SYN_DIR)/epn_part/synth.v \
+    $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_FUNCTIONS)) --registers '$(2)' --out $(3)
+
+.PHONY: eco-synth eco-part eco-gds eco-equivalence eco-cones-bad eco-count-bad eco-signoff
+
+eco-synth:       $(ECO_SYN_DIR)/epn_part/synth.v
+eco-part:        $(ECO_PART_DIR)/final.odb
+eco-gds:         $(ECO_PART_DIR)/final.gds
+eco-equivalence: $(ECO_PART_DIR)/equivalence/verdict.txt
+
+$(ECO_SYN_DIR)/epn_part/synth.v: $(ECO_SRC)/.patched $(call stamp,tools/synth.tcl constraints/epn_part.sdc)
+	@mkdir -p $(ECO_SYN_DIR)
+	SYNTH_DIR=$(ECO_SYN_DIR) RTL_FILES="$(ECO_PART_RTL)" RTL_PARAMETERS="$(PART_PARAMETERS)" $(SYNTH) part \
+	    > $(ECO_SYN_DIR)/epn_part.log 2>&1 || { tail -20 $(ECO_SYN_DIR)/epn_part.log; exit 1; }
+	@cat $(ECO_SYN_DIR)/epn_part/summary.txt
+
+$(ECO_PART_DIR)/cones.tcl: $(call stamp,$(ECO_SYN_DIR)/epn_part/synth.v scripts/eco_cones.py)
+	@mkdir -p $(ECO_PART_DIR)
+	@$(call eco_frozen_input,$(ECO_FROZEN_NETLIST))
+	$(call eco_cones,$(ECO_FROZEN_NETLIST),$(ECO_REGISTERS),$@)
+
+# The cone script must fail on a missing netlist and on a register list
+# that leaves out registers whose next state changed.
+ECO_CONES_BAD_DIR := $(ECO_DIR)/cones_bad
+eco-cones-bad: $(ECO_SYN_DIR)/epn_part/synth.v
+	@rm -rf $(ECO_CONES_BAD_DIR) && mkdir -p $(ECO_CONES_BAD_DIR)
+	@$(call eco_frozen_input,$(ECO_FROZEN_NETLIST))
+	! $(call eco_cones,$(ECO_CONES_BAD_DIR)/missing.v,$(ECO_REGISTERS),$(ECO_CONES_BAD_DIR)/missing.tcl) \
+	    > $(ECO_CONES_BAD_DIR)/missing.log 2>&1
+	grep -q "FAIL no netlist $(ECO_CONES_BAD_DIR)/missing.v" $(ECO_CONES_BAD_DIR)/missing.log
+	! $(call eco_cones,$(ECO_FROZEN_NETLIST),u_compute.u_layer_output.u_requant.rounded_shift[*,$(ECO_CONES_BAD_DIR)/short.tcl) \
+	    > $(ECO_CONES_BAD_DIR)/short.log 2>&1
+	grep -q "FAIL .* registers off the list change their next state" $(ECO_CONES_BAD_DIR)/short.log
+	@grep -h "FAIL" $(ECO_CONES_BAD_DIR)/*.log
+	@echo "eco-cones-bad: the cone script failed on both bad inputs, as it must"
+
+# The stage fails, and its database is deleted, when the count reaches the
+# limit.
+$(ECO_PART_DIR)/final.odb: $(call stamp,$(ECO_PART_DIR)/cones.tcl constraints/epn_part.sdc flow/part/setup.tcl \
+        flow/part/corners.tcl flow/part/eco.tcl $(ECO_HOOK) scripts/eco_count.py)
+	@$(call eco_frozen_input,$(ECO_FROZEN_DB))
+	@$(call eco_frozen_input,$(ECO_FROZEN_DEF))
+	PART_DIR=$(ECO_PART_DIR) ECO_START=$(ECO_FROZEN_DB) ECO_CONES=$(ECO_PART_DIR)/cones.tcl LAYOUT_HOOK=$(ECO_HOOK) \
+	    $(LAYOUT) flow/part/eco.tcl > $(ECO_PART_DIR)/eco.log 2>&1 || { tail -20 $(ECO_PART_DIR)/eco.log; exit 1; }
+	@grep "^eco:" $(ECO_PART_DIR)/eco.log
+	python3 scripts/eco_count.py --frozen $(ECO_FROZEN_DEF) --eco $(ECO_PART_DIR)/final.def \
+	    --limit-pct $(ECO_LIMIT_PCT) --list $(ECO_PART_DIR)/count.txt > $(ECO_PART_DIR)/count.log; \
+	    status=$$?; cat $(ECO_PART_DIR)/count.log; exit $$status
+
+$(ECO_PART_DIR)/final.gds: $(call stamp,$(ECO_PART_DIR)/final.odb scripts/def_to_gds.py)
+	klayout -zz -r scripts/def_to_gds.py -rd def=$(ECO_PART_DIR)/final.def -rd out=$@ \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(ECO_PART_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(ECO_PART_DIR)/gds.log; exit 1; }
+	@grep "^gds:" $(ECO_PART_DIR)/gds.log
+
+# Routed ECO netlist against the patched RTL, with scan held off.
+$(ECO_PART_DIR)/equivalence/verdict.txt: $(ECO_SRC)/.patched \
+        $(call stamp,$(ECO_PART_DIR)/final.odb $(ECO_SYN_DIR)/epn_part/synth.v)
+	$(call prove_partition,$(ECO_PART_DIR)/equivalence,$(ECO_PART_RTL),$(ECO_PART_DIR)/final.v,$(ECO_SYN_DIR)/epn_part/stages)
+
+# The count must fail on a missing DEF and on the frozen placed DEF, which
+# lacks the clock tree and every later repair.
+ECO_BAD_DIR := $(ECO_DIR)/count_bad
+eco-count-bad:
+	@rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
+	@$(call eco_frozen_input,$(ECO_FROZEN_DEF))
+	! python3 scripts/eco_count.py --frozen $(ECO_FROZEN_DEF) --eco $(ECO_BAD_DIR)/missing.def \
+	    --limit-pct $(ECO_LIMIT_PCT) > $(ECO_BAD_DIR)/missing.log 2>&1
+	grep -q "FAIL no DEF $(ECO_BAD_DIR)/missing.def" $(ECO_BAD_DIR)/missing.log
+	! python3 scripts/eco_count.py --frozen $(ECO_FROZEN_DEF) --eco $(PART_DIR)/2_place.def \
+	    --limit-pct $(ECO_LIMIT_PCT) > $(ECO_BAD_DIR)/placed.log 2>&1
+	grep -q "FAIL .* % of the partition, limit under $(ECO_LIMIT_PCT) %" $(ECO_BAD_DIR)/placed.log
+	@grep -h "FAIL" $(ECO_BAD_DIR)/*.log
+	@echo "eco-count-bad: the count failed on both bad inputs, as it must"
+
+# The whole sign-off of the ECO database, against the frozen one.
+eco-signoff: $(ECO_PART_DIR)/final.gds $(ECO_PART_DIR)/equivalence/verdict.txt $(ECO_DIR)/design_part.json
+	signoff run signoff/epn_part_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_DIR)/signoff_part \
+	    > $(ECO_DIR)/signoff_part.log 2>&1; status=$$?; tail -3 $(ECO_DIR)/signoff_part.log; exit $$status
+
+# ============================================================================
+# Top reassembly after the ECO
+# ============================================================================
+# The top is put together again on views written from the ECO partition,
+# with the frozen top's die, copies, pins, grid and clock tree. Its wiring is
+# kept unless the new views break setup or hold, and only then repaired in
+# place. The frozen top and the ECO partition are read as they stand: they
+# are named by absolute path, so that no rule here starts the stages that
+# write them.
+ECO_VIEWS_DIR  := $(ECO_DIR)/part_views
+ECO_TOP_DIR    := $(ECO_DIR)/top
+ECO_CHECK_DIR  := $(ECO_TOP_DIR)/checks
+ECO_PART_DB    := $(abspath $(ECO_PART_DIR)/final.odb)
+ECO_PART_GDS   := $(abspath $(ECO_PART_DIR)/final.gds)
+ECO_PART_SPEF  := $(ECO_VIEWS_DIR)/epn_part.spef
+ECO_TOP_START  := $(abspath $(TOP_DIR)/final.odb)
+ECO_TOP_SPEF   := $(abspath $(TOP_DIR)/final.spef)
+ECO_FROZEN_LEF := $(abspath $(TREE_VIEWS_DIR)/epn_part.lef)
+ECO_VIEWS      := $(ECO_VIEWS_DIR)/epn_part.lef $(foreach corner,$(TREE_CORNERS),$(ECO_VIEWS_DIR)/epn_part_$(corner).lib)
+ECO_VIEW_INPUTS := $(ECO_PART_DB) $(ECO_PART_SPEF) constraints/epn_part.sdc flow/top/setup.tcl flow/top/part_views.tcl
+
+.PHONY: eco-top-views eco-top eco-top-gds eco-lef-check-bad eco-signoff-top
+
+eco-top-views: $(ECO_VIEWS) $(ECO_VIEWS_DIR)/lef_check.log
+eco-top:       $(ECO_TOP_DIR)/final.odb
+eco-top-gds:   $(ECO_TOP_DIR)/final.gds
+
+# Extracted as the partition's route stage extracts, because the frozen
+# views were written from that stage's parasitics.
+$(ECO_PART_SPEF): $(call stamp,$(ECO_PART_DB) constraints/epn_part.sdc flow/part/setup.tcl flow/part/corners.tcl \
+        flow/top/eco_parasitics.tcl $(ECO_HOOK))
+	@mkdir -p $(ECO_VIEWS_DIR)
+	PART_DIR=$(ECO_VIEWS_DIR) ECO_PART_DB=$(ECO_PART_DB) ECO_PART_SPEF=$@ LAYOUT_HOOK=$(ECO_HOOK) \
+	    $(LAYOUT) flow/top/eco_parasitics.tcl > $(ECO_VIEWS_DIR)/parasitics.log 2>&1 \
+	    || { tail -20 $(ECO_VIEWS_DIR)/parasitics.log; exit 1; }
+	@grep "^eco_parasitics:" $(ECO_VIEWS_DIR)/parasitics.log
+
+# One session a corner, as for the frozen views. The slow corner's session
+# also writes the abstract.
+define eco_part_view
+	VIEWS_DIR=$(ECO_VIEWS_DIR) CORNER=$(1) PART_DB=$(ECO_PART_DB) PART_SPEF=$(ECO_PART_SPEF) PART_TREE_BUILT=1 \
+	    $(LAYOUT) flow/top/part_views.tcl > $(ECO_VIEWS_DIR)/views_$(1).log 2>&1 \
+	    || { tail -20 $(ECO_VIEWS_DIR)/views_$(1).log; exit 1; }
+endef
+
+$(ECO_VIEWS_DIR)/epn_part_SS.lib $(ECO_VIEWS_DIR)/epn_part.lef &: $(call stamp,$(ECO_VIEW_INPUTS))
+	$(call eco_part_view,SS)
+
+ECO_OTHER_VIEWS := $(foreach corner,$(filter-out SS,$(TREE_CORNERS)),$(ECO_VIEWS_DIR)/epn_part_$(corner).lib)
+$(ECO_OTHER_VIEWS): $(ECO_VIEWS_DIR)/epn_part_%.lib: $(call stamp,$(ECO_VIEW_INPUTS))
+	$(call eco_part_view,$*)
+
+# The ECO must leave the abstract's outline and pins exactly as the frozen
+# top was built on. Obstructions are left out of the comparison.
+lef_abstract = grep -v '^\#' $(1) | sed '/^  OBS$$/,/^  END$$/d'
+
+# $(call lef_check,LEF,FROZEN,LOG)
+lef_check = ( for lef in $(1) $(2); do \
+        [ -s $$lef ] || { echo "eco_lef: FAIL no LEF at $$lef"; exit 1; }; \
+        grep -q '^  SIZE ' $$lef && grep -q '^  PIN ' $$lef || { echo "eco_lef: FAIL no outline or pins in $$lef"; exit 1; }; \
+    done; \
+    if diff <($(call lef_abstract,$(1))) <($(call lef_abstract,$(2))) > $(3).diff; then \
+        echo "eco_lef: outline and $$(grep -c '^  PIN ' $(1)) pins of $(1) equal those of $(2)"; \
+    else \
+        echo "eco_lef: FAIL outline or pins of $(1) differ from $(2), $$(grep -c '^[<>]' $(3).diff) lines"; exit 1; \
+    fi ) > $(3) 2>&1
+
+$(ECO_VIEWS_DIR)/lef_check.log: $(ECO_VIEWS_DIR)/epn_part.lef $(ECO_FROZEN_LEF)
+	@$(call lef_check,$(ECO_VIEWS_DIR)/epn_part.lef,$(ECO_FROZEN_LEF),$@.tmp); status=$$?; cat $@.tmp; \
+	    [ $$status -eq 0 ] && mv $@.tmp $@
+
+# The check must fail on a missing LEF, on a pin moved 0.144 um along the
+# edge and on an outline one site wider.
+ECO_LEF_BAD_DIR := $(ECO_VIEWS_DIR)/lef_bad
+eco-lef-check-bad:
+	@rm -rf $(ECO_LEF_BAD_DIR) && mkdir -p $(ECO_LEF_BAD_DIR)
+	! $(call lef_check,$(ECO_LEF_BAD_DIR)/missing.lef,$(ECO_FROZEN_LEF),$(ECO_LEF_BAD_DIR)/missing.log)
+	grep -q "FAIL no LEF at $(ECO_LEF_BAD_DIR)/missing.lef" $(ECO_LEF_BAD_DIR)/missing.log
+	sed '0,/RECT  194.976 0 195 0.288 ;/s//RECT  195.12 0 195.144 0.288 ;/' $(ECO_FROZEN_LEF) > $(ECO_LEF_BAD_DIR)/moved_pin.lef
+	! $(call lef_check,$(ECO_LEF_BAD_DIR)/moved_pin.lef,$(ECO_FROZEN_LEF),$(ECO_LEF_BAD_DIR)/moved_pin.log)
+	grep -q "FAIL outline or pins of .* differ from .*, 2 lines" $(ECO_LEF_BAD_DIR)/moved_pin.log
+	sed 's/^  SIZE 214.152 BY /  SIZE 214.206 BY /' $(ECO_FROZEN_LEF) > $(ECO_LEF_BAD_DIR)/wide.lef
+	! $(call lef_check,$(ECO_LEF_BAD_DIR)/wide.lef,$(ECO_FROZEN_LEF),$(ECO_LEF_BAD_DIR)/wide.log)
+	grep -q "FAIL outline or pins of .* differ from .*, 2 lines" $(ECO_LEF_BAD_DIR)/wide.log
+	@grep -h "FAIL" $(ECO_LEF_BAD_DIR)/*.log
+	@echo "eco-lef-check-bad: the check failed on every bad input, as it must"
+
+# The frozen top's extraction prices the wires during the stage, and its
+# own extraction is written at the end.
+$(ECO_TOP_DIR)/final.odb: $(ECO_VIEWS_DIR)/lef_check.log $(call stamp,$(ECO_TOP_START) $(ECO_TOP_SPEF) $(ECO_VIEWS) \
+        constraints/epn_top.sdc flow/top/setup.tcl flow/top/corners.tcl flow/top/eco.tcl $(TOP_ROUTE_HOOK))
+	@mkdir -p $(ECO_TOP_DIR)
+	TOP_DIR=$(ECO_TOP_DIR) TREE_VIEWS_DIR=$(ECO_VIEWS_DIR) ECO_TOP_START=$(ECO_TOP_START) ECO_TOP_SPEF=$(ECO_TOP_SPEF) \
+	    LAYOUT_HOOK=$(TOP_ROUTE_HOOK) $(LAYOUT) flow/top/eco.tcl > $(ECO_TOP_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(ECO_TOP_DIR)/eco.log; exit 1; }
+	@grep "^eco_top:" $(ECO_TOP_DIR)/eco.log
+
+# The partition copies take the ECO partition's GDS.
+$(ECO_TOP_DIR)/final.gds: $(call stamp,$(ECO_TOP_DIR)/final.odb $(ECO_PART_GDS) $(ECO_VIEWS_DIR)/epn_part.lef scripts/def_to_gds.py)
+	klayout -zz -r scripts/def_to_gds.py -rd def=$(ECO_TOP_DIR)/final.def -rd out=$@ \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd block_lef=$(ECO_VIEWS_DIR)/epn_part.lef \
+	    -rd block_gds=$(ECO_PART_GDS) > $(ECO_TOP_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(ECO_TOP_DIR)/gds.log; exit 1; }
+	@grep "^gds:" $(ECO_TOP_DIR)/gds.log
+
+# The whole sign-off of the reassembled top, after the ECO partition's.
+eco-signoff-top: $(ECO_TOP_DIR)/final.gds $(ECO_VIEWS)
+	@for input in $(ECO_DIR)/design_top.json $(ECO_DIR)/signoff_part/report.json; do \
+	    test -s $$input || { echo "eco: FAIL no $$input"; exit 1; }; \
+	done
+	signoff run signoff/epn_top_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_DIR)/signoff_top \
+	    > $(ECO_TOP_DIR)/signoff.log 2>&1; status=$$?; tail -3 $(ECO_TOP_DIR)/signoff.log; exit $$status
+
+# Without a repair the reassembled DEF must equal the frozen one. It then
+# stands in for the pins, outline, placement and wiring that sign-off's
+# frozen check does not compare against the final layout itself.
+# $(call same_def,DEF,FROZEN,LOG)
+same_def = ( for def in $(1) $(2); do [ -s $$def ] || { echo "eco_same: FAIL no DEF at $$def"; exit 1; }; done; \
+    if cmp -s $(1) $(2); then \
+        echo "eco_same: $(1) equals $(2), $$(wc -l < $(1)) lines"; \
+    else \
+        echo "eco_same: FAIL $(1) differs from $(2) from line $$(cmp $(1) $(2) | sed -n 's/.* line \([0-9]*\)$$/\1/p')"; \
+        exit 1; \
+    fi ) > $(3) 2>&1
+
+.PHONY: eco-top-same eco-top-same-bad eco-slot-latency eco-slot-latency-bad eco-signoff-checks
+
+eco-top-same:
+	@mkdir -p $(ECO_CHECK_DIR)
+	@$(call same_def,$(ECO_TOP_DIR)/final.def,$(abspath $(TOP_DIR)/final.def),$(ECO_CHECK_DIR)/same.log); \
+	    status=$$?; cat $(ECO_CHECK_DIR)/same.log; exit $$status
+
+# It must fail on a missing DEF and on one cell moved by one site.
+ECO_SAME_BAD_DIR := $(ECO_CHECK_DIR)/same_bad
+eco-top-same-bad:
+	@rm -rf $(ECO_SAME_BAD_DIR) && mkdir -p $(ECO_SAME_BAD_DIR)
+	! $(call same_def,$(ECO_SAME_BAD_DIR)/missing.def,$(abspath $(TOP_DIR)/final.def),$(ECO_SAME_BAD_DIR)/missing.log)
+	grep -q "FAIL no DEF at $(ECO_SAME_BAD_DIR)/missing.def" $(ECO_SAME_BAD_DIR)/missing.log
+	awk '!moved && /\+ PLACED \( [0-9]+ [0-9]+ \)/ { match($$0, /\+ PLACED \( [0-9]+/); \
+	    x = substr($$0, RSTART + 11, RLENGTH - 11); sub(/\+ PLACED \( [0-9]+/, "+ PLACED ( " x + 54); moved = 1 } 1' \
+	    $(ECO_TOP_DIR)/final.def > $(ECO_SAME_BAD_DIR)/moved.def
+	! $(call same_def,$(ECO_SAME_BAD_DIR)/moved.def,$(abspath $(TOP_DIR)/final.def),$(ECO_SAME_BAD_DIR)/moved.log)
+	grep -q "FAIL .*/moved.def differs from .* from line [0-9]" $(ECO_SAME_BAD_DIR)/moved.log
+	@rm -f $(ECO_SAME_BAD_DIR)/moved.def
+	@grep -h "FAIL" $(ECO_SAME_BAD_DIR)/*.log
+	@echo "eco-top-same-bad: the check failed on both bad inputs, as it must"
+
+# Slot-to-symbol latency of the patched RTL, from the bench's workload run.
+# The ECO must leave it at the frozen design's 6 cycles (Coppermine-EPN
+# Specification, section 5.1).
+SLOT_LATENCY_CYCLES := 6
+ECO_SLOT_DIR        := $(ECO_CHECK_DIR)/slot
+
+# $(call slot_latency,LOG,OUT)
+slot_latency = ( [ -s $(1) ] || { echo "slot_latency: FAIL no workload log at $(1)"; exit 1; }; \
+    figure=$$(sed -n 's/^FIGURE slot_latency_cycles //p' $(1)); \
+    [[ "$$figure" =~ ^[0-9]+$$ ]] || { echo "slot_latency: FAIL no single slot_latency_cycles figure in $(1)"; exit 1; }; \
+    [ $$figure -eq $(SLOT_LATENCY_CYCLES) ] \
+        || { echo "slot_latency: FAIL $$figure cycles, the frozen design takes $(SLOT_LATENCY_CYCLES)"; exit 1; }; \
+    echo "slot_latency: $$figure cycles from slot to symbol, as in the frozen design" ) > $(2) 2>&1
+
+eco-slot-latency:
+	@mkdir -p $(ECO_SLOT_DIR)
+	@$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk bench BENCH_DIR=$(abspath $(ECO_SLOT_DIR)) \
+	    BENCH_RUNS=+test=workload > $(ECO_SLOT_DIR)/bench.log 2>&1; status=$$?; cat $(ECO_SLOT_DIR)/bench.log; \
+	    [ $$status -eq 0 ] || exit 1
+	@$(call slot_latency,$(ECO_SLOT_DIR)/logs/test=workload.log,$(ECO_SLOT_DIR)/latency.log); \
+	    status=$$?; cat $(ECO_SLOT_DIR)/latency.log; exit $$status
+
+# It must fail on a missing log, on a log without the figure and on a
+# latency one cycle longer.
+ECO_SLOT_BAD_DIR := $(ECO_SLOT_DIR)/bad
+eco-slot-latency-bad:
+	@rm -rf $(ECO_SLOT_BAD_DIR) && mkdir -p $(ECO_SLOT_BAD_DIR)
+	! $(call slot_latency,$(ECO_SLOT_BAD_DIR)/missing.log,$(ECO_SLOT_BAD_DIR)/missing.out)
+	grep -q "FAIL no workload log" $(ECO_SLOT_BAD_DIR)/missing.out
+	grep -v '^FIGURE slot_latency_cycles ' $(ECO_SLOT_DIR)/logs/test=workload.log > $(ECO_SLOT_BAD_DIR)/no_figure.log
+	! $(call slot_latency,$(ECO_SLOT_BAD_DIR)/no_figure.log,$(ECO_SLOT_BAD_DIR)/no_figure.out)
+	grep -q "FAIL no single slot_latency_cycles figure" $(ECO_SLOT_BAD_DIR)/no_figure.out
+	sed 's/^FIGURE slot_latency_cycles .*/FIGURE slot_latency_cycles $(shell echo $$(($(SLOT_LATENCY_CYCLES) + 1)))/' \
+	    $(ECO_SLOT_DIR)/logs/test=workload.log > $(ECO_SLOT_BAD_DIR)/longer.log
+	! $(call slot_latency,$(ECO_SLOT_BAD_DIR)/longer.log,$(ECO_SLOT_BAD_DIR)/longer.out)
+	grep -q "FAIL $(shell echo $$(($(SLOT_LATENCY_CYCLES) + 1))) cycles" $(ECO_SLOT_BAD_DIR)/longer.out
+	@grep -h "FAIL" $(ECO_SLOT_BAD_DIR)/*.out
+	@echo "eco-slot-latency-bad: the check failed on every bad input, as it must"
+
+# The project's own checks of the sign-off stage, run on the ECO design by
+# the same targets: flat timing and clock skew on the ECO sign-off runs'
+# netlists and parasitics, the netlist checks and the scan shift on the
+# routed ECO netlists, the drop sum of both ECO sign-off reports, the
+# four-state reset simulation and the slot latency on the patched RTL, and
+# the top's floorplan check on the ECO abstract. Layout folders are given
+# by absolute path, so that the targets never start a layout rule there.
+ECO_SIGNOFF_PART := $(ECO_DIR)/signoff_part
+ECO_SIGNOFF_TOP  := $(ECO_DIR)/signoff_top
+ECO_SIGNOFF_LINK := $(ECO_CHECK_DIR)/signoff
+
+ECO_ROUTED_CHECKS := FLAT_DIR=$(ECO_CHECK_DIR)/flat \
+                     FLAT_PART_NETLIST=$(ECO_SIGNOFF_PART)/layout/final.v \
+                     FLAT_TOP_NETLIST=$(ECO_SIGNOFF_TOP)/layout/final.v \
+                     FLAT_PART_SPEF=$(ECO_SIGNOFF_PART)/parasitics/CORNER.spef \
+                     FLAT_TOP_SPEF=$(ECO_SIGNOFF_TOP)/parasitics/CORNER.spef
+
+ECO_ROUTED_NETLISTS := NETLIST_CHECK_DIR=$(ECO_CHECK_DIR)/netlist \
+                       CHECK_PART_NETLIST=$(ECO_PART_DIR)/final.v CHECK_TOP_NETLIST=$(ECO_TOP_DIR)/final.v
+
+ECO_LAYOUT_DIRS := PART_DIR=$(abspath $(ECO_PART_DIR)) TOP_DIR=$(abspath $(ECO_TOP_DIR))
+
+eco-signoff-checks:
+	@mkdir -p $(ECO_SIGNOFF_LINK)
+	@ln -sfn $(abspath $(ECO_SIGNOFF_PART)) $(ECO_SIGNOFF_LINK)/epn_part
+	@ln -sfn $(abspath $(ECO_SIGNOFF_TOP)) $(ECO_SIGNOFF_LINK)/epn_top
+	@status=0; \
+	for check in eco-top-same eco-top-same-bad eco-lef-check-bad; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -o $(abspath $(ECO_TOP_DIR))/final.odb top-check-routed $(ECO_LAYOUT_DIRS) \
+	    VIEWS_DIR=$(abspath $(ECO_VIEWS_DIR)) || status=1; \
+	$(MAKE) --no-print-directory ir-drop-sum SIGNOFF_OUT=$(ECO_SIGNOFF_LINK) || status=1; \
+	for check in flat-timing clock-skew; do \
+	    $(MAKE) --no-print-directory $$check $(ECO_ROUTED_CHECKS) || status=1; \
+	done; \
+	for check in vt-share gather-latency; do \
+	    $(MAKE) --no-print-directory $$check $(ECO_ROUTED_NETLISTS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory top-scan-sim-routed $(ECO_LAYOUT_DIRS) SCAN_DIR=$(ECO_CHECK_DIR)/scan || status=1; \
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk -f $(CURDIR)/tools/sim.mk sim-xcheck \
+	    SIM_DIR=$(abspath $(ECO_CHECK_DIR))/xcheck || status=1; \
+	for check in eco-slot-latency eco-slot-latency-bad; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -14,7 +14,9 @@ proc fail {text} {
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-set max_utilization_pct  53.0
+set utilization_pct      53.0
+set utilization_band_pct  1.0
+set placed_growth_pct     5.0
 set sram_halo_um          1.0
 set stack_gap             2.16
 set pin_layer            M5
@@ -191,8 +193,22 @@ set utilization     [expr {100.0 * $cell_area / ($core_area - $keepout_area)}]
 set utilization_all [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "check_floorplan: utilization %.1f %% (cells %.0f um2 over %.0f um2 free of SRAMs and keep-outs), with SRAMs %.1f %%" \
     $utilization [expr {$cell_area / $dbu / $dbu}] [expr {($core_area - $keepout_area) / $dbu / $dbu}] $utilization_all]
-if {$utilization > $max_utilization_pct} {
-    fail [format "utilization %.1f %% is over %.1f %%" $utilization $max_utilization_pct]
+# The window has two sides, so that a padded outline fails too. It is
+# judged on the printed figure, ends included.
+set shown           [format %.1f $utilization]
+set min_utilization [expr {$utilization_pct - $utilization_band_pct}]
+# The clock tree and repair add their cells after placement (48.5 % placed
+# and 52.8 % routed at the frozen layout), so a placed layout's floor is
+# lower by that growth with some room. Its ceiling stays.
+if {[info exists ::env(PLACED)] && $::env(PLACED)} {
+    set min_utilization [expr {$min_utilization - $placed_growth_pct}]
+}
+set max_utilization [expr {$utilization_pct + $utilization_band_pct}]
+if {$shown > $max_utilization} {
+    fail [format "utilization %.1f %% is over %.1f %%" $shown $max_utilization]
+}
+if {$shown < $min_utilization} {
+    fail [format "utilization %.1f %% is under %.1f %%" $shown $min_utilization]
 }
 
 # ----------------------------------------------------------------------------

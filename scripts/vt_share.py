@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# vt_share.py : SLVT share of standard-cell area by level
+# vt_share.py : SLVT share of standard cells by level
 # ============================================================================
 
 import argparse
@@ -180,20 +180,24 @@ def count_cells(instances, sizes, classes, blocks, path):
     return tally
 
 
-def share(tally, vt):
+def count_share(tally, vt):
+    return 100.0 * tally.count[vt] / tally.cells
+
+
+def area_share(tally, vt):
     return 100.0 * tally.area[vt] / tally.total()
 
 
+# The limit is a share of the cells, so the count judges. The area share is
+# printed beside it for comparison with earlier runs.
 def report(level, tally, limit):
-    slvt = share(tally, "SL")
+    slvt = count_share(tally, "SL")
     verdict = "over the limit" if slvt > limit else "ok"
-    print(f"vt_share: {level:<26} cells {tally.cells:>8,}  area {tally.total():>12,.3f} um2  "
-          f"SLVT {tally.area['SL']:>11,.3f} um2  {slvt:6.2f}%  {verdict}")
-    others = ", ".join(f"{VT_NAMES[vt]} {share(tally, vt):.2f}%" for vt in ("R", "L", "SRAM")
-                       if vt != "SRAM" or tally.area[vt])
-    count = 100.0 * tally.count["SL"] / tally.cells
-    print(f"vt_share: {'':<26} {others}, SLVT by count {count:.2f}%, "
-          f"left out {tally.macros:,} macros and {tally.physical:,} physical-only cells")
+    print(f"vt_share: {level:<26} cells {tally.cells:>8,}  SLVT {tally.count['SL']:>7,}  {slvt:6.2f}% of cells  "
+          f"{verdict}  (area {tally.area['SL']:,.3f} of {tally.total():,.3f} um2, {area_share(tally, 'SL'):.2f}%)")
+    others = ", ".join(f"{VT_NAMES[vt]} {count_share(tally, vt):.2f}% of cells, {area_share(tally, vt):.2f}% of area"
+                       for vt in ("R", "L", "SRAM") if vt != "SRAM" or tally.count[vt])
+    print(f"vt_share: {'':<26} {others}, left out {tally.macros:,} macros and {tally.physical:,} physical-only cells")
     return slvt <= limit
 
 
@@ -203,7 +207,7 @@ def report(level, tally, limit):
 def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lef_dir = os.path.join(flow_home, "platforms", "asap7", "lef")
-    parser = argparse.ArgumentParser(description="SLVT share of standard-cell area by level")
+    parser = argparse.ArgumentParser(description="SLVT share of standard cells by level")
     parser.add_argument("--part", required=True, help="partition netlist")
     parser.add_argument("--top", required=True, help="top netlist")
     parser.add_argument("--part-module", default="epn_part")
@@ -214,8 +218,8 @@ def main():
     lefs = arguments.lef or [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")] \
         + [os.path.join(lef_dir, f"{macro}.lef") for macro in ("fakeram_256x128", "fakeram7_64x256")]
 
-    print("vt_share: standard-cell area from the LEF SIZE of each cell, with physical-only cells "
-          "(TAPCELL, FILLER, DECAP), SRAM macros and partition instances left out")
+    print("vt_share: SLVT share of the standard cells by count, judged, and by LEF SIZE area, with "
+          "physical-only cells (TAPCELL, FILLER, DECAP), SRAM macros and partition instances left out")
     try:
         sizes = {}
         classes = {}
@@ -246,9 +250,9 @@ def main():
     passed &= report(f"top {arguments.top_module} own cells", top, arguments.limit)
     passed &= report(f"flat {top.blocks} x partition + top", flat, arguments.limit)
     if passed:
-        print(f"vt_share: PASS, SLVT at most {arguments.limit:g}% of cell area at every level")
+        print(f"vt_share: PASS, SLVT at most {arguments.limit:g}% of the cells at every level")
         return 0
-    print(f"vt_share: FAIL, SLVT above {arguments.limit:g}% of cell area at some level")
+    print(f"vt_share: FAIL, SLVT above {arguments.limit:g}% of the cells at some level")
     return 1
 
 
