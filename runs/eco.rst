@@ -1,0 +1,204 @@
+==========================
+Partition Rounding ECO
+==========================
+
+1. Change
+=========
+
+The requantization unit of ``epn_part`` rounds half away from zero after
+this ECO. The rounding increment that feeds register ``rounded`` in
+``u_requant`` becomes half of the last kept bit less one for a negative
+product (patch ``eco/rtl_requant_rounding.patch``). Every other register
+keeps its function. The change is laid into the routed, signed-off
+partition (``build/part/final.odb``) by ``make eco-part``, which runs the
+steps below.
+
+=================  ==========================================================
+Step               Action
+=================  ==========================================================
+Synthesis          the patched RTL, by the frozen synthesis script, into
+                   ``build/eco/syn/epn_part``
+Cones              ``scripts/eco_cones.py`` takes the fan-in cones of the
+                   listed registers from the new netlist, up to registers,
+                   macros and ports
+Old cones          the D pins of those registers are cut in the frozen
+                   database, and every old cone cell left without a load is
+                   removed
+New cones          each new gate becomes a new cell at the mean of its
+                   placed neighbours, or takes a spare of its own function
+                   and footprint within 8 um
+Repair             setup of the new cells only, every frozen cell and net
+                   dont_touch, twice with legalization between
+Legalization       every other cell LOCKED around ``detailed_placement``
+Reroute            wires of every touched net destroyed inside an
+                   incremental global route, then ``detailed_route``
+Fill and views     fill, ``global_connect``, database, DEF, netlist and GDS
+                   under ``build/eco/part``
+Count              ``scripts/eco_count.py`` against the frozen DEF; the stage
+                   fails at 2% of the partition's cells or more
+=================  ==========================================================
+
+2. Cones
+========
+
+The registers reached by the change are the 49 bits of
+``u_compute.u_layer_output.u_requant.rounded``, set in the Makefile as
+``ECO_REGISTERS``. The cone script compares both netlists on 2,048 random
+patterns as a guard, and fails if any register off that list changes its
+next state. Random patterns reach only the low bits of the rounding adder
+(13 of the 49 differ), so the list comes from the RTL and the equivalence
+proof settles it.
+
+.. code-block:: text
+
+   eco_cones: 49 registers taken, 13 of them differ on 2048 random patterns, none off the list
+   eco_cones: new cone 391 gates on 54 leaf signals, frozen synthesis cone 249 gates
+   eco: old cone of 49 registers holds 249 cells
+   eco: 243 old cone cells removed, 6 kept for other loads
+   eco: 384 new cells, 7 spare cells used, 407 new nets
+
+The leaves are the 48 ``product`` and 6 ``product_shift`` registers. The
+counts of ``scripts/eco_count.py`` (cells without fill and taps) and of the
+sign-off command's frozen check are listed below.
+
+==============================  ===============  =================
+Figure                          Stage count      Sign-off (frozen)
+==============================  ===============  =================
+Cells added                     419              419
+Cells removed                   243              243
+Cells changed (pins or master)  56               3 resized
+Frozen cells moved              1 (a spare)      1
+Share of 41,181 cells           1.74 %           1.62 %
+Nets whose wires were redone    506              1,133 rerouted
+==============================  ===============  =================
+
+The stage's changed cells are the 49 ``rounded`` registers, whose D pins
+now meet the new cones, and the seven spares. The router redid 627 nets
+beyond the 506 that the stage opened, around the new cells.
+
+3. Spare cells
+==============
+
+Seven of the 200 spare cells (160 gates and 40 flops) were used: ``spare_inv_4``, ``spare_inv_5``,
+``spare_inv_18``, ``spare_inv_32``, ``spare_inv_39``, ``spare_nor2_31``
+and ``spare_nor2_35``. The spare block sits at the middle of the
+requantization unit's outline (x 34 to 75 um, y 40 to 70 um), while the
+rounding adder lies at its west edge beside the ``product`` registers
+(x 18 to 31 um, y 59 to 84 um). The nearest spare of a matching function
+lies 5.7 um from a new cell's place, and the median 25.7 um. Within 4 um no
+spare was taken. Repair upsized ``spare_inv_32`` to INVx2, and
+legalization moved it one site.
+
+4. Timing
+=========
+
+Slack before and after the ECO is listed below. The stage figures come from
+its own exact extraction of the frozen and the ECO database, the sign-off
+figures from ``build/signoff/epn_part`` and ``build/eco/signoff_part``.
+
+=====================  ==============  ==============  ==============  ==============
+Figure                 Stage, frozen   Stage, ECO      Sign-off,       Sign-off,
+                                                       frozen          ECO
+=====================  ==============  ==============  ==============  ==============
+Setup at SS, func      +39.5 ps        +30.7 ps        +46.5 ps        +40.0 ps
+Hold at FF, func       +6.6 ps         +6.6 ps         +5.3 ps         +5.3 ps
+=====================  ==============  ==============  ==============  ==============
+
+The worst setup path after the ECO runs from ``product_shift[1]`` to
+``rounded[39]`` in both timers, where the frozen partition's ran from
+``entry_mult[3]`` to ``partial_low[30]``. The worst hold path is unchanged
+(``u_lookup.u_symbol.row[350]`` to ``u_reg_target``).
+
+.. code-block:: text
+
+   eco: placed         setup at SS WNS -90.0 ps, TNS -1277.3 ps, hold at FF WNS 3.1 ps
+   eco: repaired       setup at SS WNS 10.4 ps, TNS 0.0 ps, hold at FF WNS 3.1 ps
+   eco: repaired again setup at SS WNS 26.7 ps, TNS 0.0 ps, hold at FF WNS 3.1 ps
+   eco: global route   setup at SS WNS 19.8 ps, TNS 0.0 ps, hold at FF WNS 4.5 ps
+   eco: extracted      setup at SS WNS 30.7 ps, TNS 0.0 ps, hold at FF WNS 6.6 ps
+   eco: 0 router violations, 0 antenna violations, 0 wiring faults
+
+5. Equivalence
+==============
+
+``make eco-equivalence`` proves the routed ECO netlist
+(``build/eco/part/final.v``) against the patched RTL, with the stages of
+the ECO synthesis as hints and scan held off.
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
+6. Failed attempts
+==================
+
+Each trial ran in ``build/eco_part``. The stage took 25 seconds from the
+frozen database to the fill.
+
+=========================================  ==============================  ==================================
+Trial                                      Result                          Change
+=========================================  ==============================  ==================================
+Spares at any distance, no repair          -1,733 ps setup at global       spares only within reach, setup
+                                           route, and one router marker    repair of the new cells
+                                           left pass after pass (stopped)
+Setup and hold repair on estimates         223 hold buffers on scan paths  hold left to extraction, where
+                                           outside the cone                it met
+One setup repair, 10 ps margin             -24.5 ps setup after            two rounds at 40 ps, with
+                                           extraction                      legalization between
+Buffers on leaf nets allowed               942 cells, 2.29 %, over the     frozen nets dont_touch during
+                                           limit                           repair
+=========================================  ==============================  ==================================
+
+The router left no marker on the first pass of the final stage, so the
+access-point stop (DRT-1231) that other ECOs met on untouched nets did not
+arise here.
+
+7. Sign-off
+===========
+
+The whole run of ``make eco-signoff`` (``signoff run
+signoff/epn_part_eco.toml -j 4 --out build/eco/signoff_part``) took 51
+minutes. Every check passed but ``record``, which had no recorded figures
+for the new configuration.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 460 s
+           note: placement: frozen.except allows 244 changes
+   PASS  rtl          7 of 7 items passed, 510 s
+           note: not a full proof: 133 of 34310 compare points rest on 20000 random cycles
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for epn_part_eco: run once with --record, and commit it
+   SIGNOFF FAIL epn_part_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The figures of the ECO configuration were then written to
+``runs/signoff.csv`` by a run with ``--record`` over the checks that give
+them (bench, size, placement, routing, power, slack, constrained,
+exceptions, frozen and goals, in ``build/eco_part/signoff_record``), and
+a run of the same checks without it compared them, in
+``build/eco_part/signoff_recheck``.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PARTIAL epn_part_eco (not signed off): 11 passed; not run: lock, design, coverage, ...
+
+A whole run that ends in SIGNOFF PASS has not been made since the figures
+were recorded, because the machine was running the top level's whole run.
+The frozen check
+passes with ports, pins, pin order, outline, clock tree and placement kept,
+and the goal ``eco_cells_changed`` (cells added, removed, resized and moved)
+reads 666 against its bound of 823. The 133 compare points of ``rtl`` that
+rest on random cycles are multiplier registers (``partial_high`` and
+``partial_low`` of ``u_requant``, ``product_sum`` of the MAC array), which
+the ECO did not touch; ``equiv`` against the ECO synthesis proved every
+point.
+
+The DRC deck ran on 58 of the die's 286 windows, as for the frozen
+partition. Routing, LVS against the cells' pins, gate-level simulation and
+mutants passed on the whole design.
+
+The run judged the partition alone. The top level with the ECO partition
+in its four copies, and the scan shift of the routed ECO netlist, were not
+run here.
