@@ -97,8 +97,60 @@ Mutant 28 changes outputs and is not caught. Catching it would need a
 cycle-exact reference taken from the RTL rather than from the
 specification, which no run has.
 
-5. Not checked
+5. Mutant 5
+===========
+
+Mutant 5 holds the condition ``read_valid && read_grant`` of the offset
+table's request counter at 1. The counter then runs on between images and
+keeps requesting weight words 464 to 467 without grants, and a request that
+meets a host access on the same macro loads its table word from the host's
+address. The directed run ``+test=offsets`` was written to observe that word.
+It loads the case small and runs eight images, each started as the next
+command after host writes of the offset words with their own values, reads of
+words 462 and 463 and broadcast writes of the unused words 500 and 501, with 0
+to 7 idle hclk cycles before START.
+
+The mutant was applied by hand to a copy of the RTL, with the design's
+assertions removed as the mutant check removes them. A copy of the bench with a
+probe compared each word of partition 0's table with its SRAM word on every
+cycle after the first START. The results are listed below.
+
+==================  ========  ======  ================================  =====================
+Run                 RTL       Result  Wrong table words (longest)       Closest START after a
+                                                                        host access
+==================  ========  ======  ================================  =====================
++test=offsets       design    pass    none after the first load         23 cycles
++test=offsets       mutant 5  pass    17 (8 cycles)                     23 cycles
++test=host          mutant 5  pass    4 (8 cycles)                      138 cycles
+eleven other runs   mutant 5  pass    none                              over 39,900 cycles
+==================  ========  ======  ================================  =====================
+
+Each wrong word began 2 cycles after a host access and was loaded again
+within 8 cycles, long before the next command reached the partition. No word
+was wrong at a START or when an index read it. Every START reloads the table
+before its first read, and the table is read only while host access is
+refused, so no legal sequence can observe the mutant (Coppermine-EPN
+Specification, section 4.3). Mutant 5 stays a survivor.
+
+The run was seen to fail once on a bad input. A copy of the bench that wrote
+the offset words back with bit 0 of every byte inverted failed on the design at
+the first latent of the first image and stopped at its limit of 20 errors (the
+first was ``latent position 0 (row 0 col 0 anchor) channel 0: got 50, expected
+51``), so the image reads the offsets written just before its START.
+
+``+test=offsets`` stays in the bench as a check that host traffic just before
+START leaves the image correct. It is not in the run lists, which already hold
+the twelve runs the check allows, and it does not catch the mutant it was
+written for. It
+takes 1.9 s of CPU time on the design, and the twelve listed runs took 22.2 s
+together after it was added.
+
+6. Not checked
 ==============
 
 The partition draw was run with the bench and mutant checks alone; the
 whole partition run that follows repeats it.
+
+The mutant check was not run again for mutant 5, because the run lists did
+not change and it would repeat the draw of section 4. The probe watched
+partition 0 alone.

@@ -25,6 +25,11 @@ BENCH_RUNS_DEFAULT := +test=workload|+test=widths|+test=pause|+test=onedeep|+tes
 BENCH_RTL    ?= $(or $(call design_query,print(" ".join(d["files"]))),$(BENCH_RTL_DEFAULT))
 BENCH_INC    ?= $(call design_query,print(" ".join(d.get("inc") or [])))
 BENCH_RUNS   ?= $(or $(call design_query,print("|".join(d["bench"]["plusargs"]))),$(BENCH_RUNS_DEFAULT))
+
+# Runs beyond the twelve that the design description gives the sign-off
+# command. +test=offsets starts images right after host writes to the
+# offset table (Coppermine-EPN Specification, section 4.3).
+BENCH_EXTRA_RUNS ?= +test=offsets
 BENCH_PERIOD ?= $(or $(call design_query,print(d["clocks"][0]["period_ns"])),0.943)
 
 # ----------------------------------------------------------------------------
@@ -52,7 +57,7 @@ $(BENCH_BIN): $(BENCH_FILES) $(BENCH_MODELS) $(BENCH_RTL)
 bench: $(BENCH_BIN)
 	@mkdir -p $(BENCH_DIR)/logs
 	@passed=0; failed=0; total=0; \
-	IFS='|' read -ra runs <<< '$(BENCH_RUNS)'; \
+	IFS='|' read -ra runs <<< '$(BENCH_RUNS)$(if $(BENCH_EXTRA_RUNS),|$(BENCH_EXTRA_RUNS))'; \
 	for run in "$${runs[@]}"; do \
 	    name=$$(echo "$$run" | sed -e 's/^+//' -e 's/ +/,/g'); \
 	    log=$(BENCH_DIR)/logs/$$name.log; \

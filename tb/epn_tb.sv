@@ -1760,6 +1760,78 @@ module epn_tb;
             ahb_expect(ADDR_COMMANDS, commands_model, 32'hFFFF_FFFF, "COMMANDS at the end");
         endtask
 
+        // Weight memory traffic, then START as the next command. The offset
+        // words are written back with the values they hold and the words
+        // next to them are read, then broadcast writes of two unused words
+        // reach both macros of every partition just before the START. The
+        // gap before START is swept over eight hclk cycles.
+        static task automatic host_then_start(input int gap);
+            logic [31:0] addr;
+            string       what;
+            int          last;
+            what = $sformatf("START %0d hclk cycles after host access", gap);
+            ahb_write(ADDR_WIDTH, case_width, 1'b0, "WIDTH");
+            ahb_write(ADDR_HEIGHT, case_height, 1'b0, "HEIGHT");
+
+            // Offset words and their neighbours
+            req_clear();
+            for (int word = 0; word < 4; word++) begin
+                for (int g = 0; g < 4; g++) begin
+                    for (int part = 0; part < 4; part++) begin
+                        addr = weight_address(g, 464 + word, part);
+                        if (!memory_model.exists(addr)) begin
+                            fail($sformatf("case %s does not write 0x%08h", case_name, addr));
+                            return;
+                        end
+                        req_add(addr, 1'b1, memory_model[addr]);
+                    end
+                    req_add(weight_address(g, 462 + word % 2, (g + word) % 4), 1'b0, 32'h0);
+                end
+            end
+
+            // Unused words, then START
+            for (int word = 500; word < 502; word++) begin
+                for (int part = 0; part < 4; part++)
+                    req_add(BROADCAST_BASE + 16 * word + 4 * part, 1'b1,
+                            32'h0FF5_0000 + 32'(16 * gap + 4 * (word - 500) + part));
+            end
+            req_add(ADDR_CTRL, 1'b1, 32'h1, SIZE_WORD, TRANS_NONSEQ, gap);
+            ahb_run(req_count);
+
+            last = req_count - 1;
+            for (int i = 0; i < req_count; i++) begin
+                if (!rsp_done[i] || rsp_error[i] !== 1'b0) begin
+                    fail($sformatf("%s: transfer %0d to 0x%08h ended %s", what, i, req_addr[i],
+                                   response_name(rsp_error[i])));
+                end else if (req_write[i]) begin
+                    commands_model = commands_model + 1;
+                    if (i != last)
+                        model_memory_write(req_addr[i], req_wdata[i]);
+                end else if (rsp_rdata[i] !== memory_model[req_addr[i]]) begin
+                    fail($sformatf("%s: 0x%08h reads 0x%08h, expected 0x%08h", what, req_addr[i], rsp_rdata[i],
+                                   memory_model[req_addr[i]]));
+                end
+            end
+            if (!rsp_done[last] || rsp_error[last] !== 1'b0)
+                return;
+
+            image_beats   = 2 * case_positions;
+            image_slots   = 16 * case_positions;
+            worst_latency = 0;
+            image_active  = 1'b1;
+            finish_image();
+        endtask
+
+        static task automatic test_offsets();
+            power_on_reset();
+            read_case("small");
+            load_memories();
+            free_flow();
+            for (int gap = 0; gap < 8; gap++)
+                host_then_start(gap);
+            ahb_expect(ADDR_COMMANDS, commands_model, 32'hFFFF_FFFF, "COMMANDS at the end");
+        endtask
+
         // Checks the state after an image cut short by rst_n
         static task automatic expect_idle_after_reset(input string what);
             ahb_expect(ADDR_STATUS, 32'h0, STATUS_BUSY | STATUS_DONE, {"STATUS ", what});
@@ -2158,6 +2230,7 @@ module epn_tb;
             "narrow":       Bench::test_narrow();
             "latstall":     Bench::test_latstall();
             "host":         Bench::test_host();
+            "offsets":      Bench::test_offsets();
             "reset_clk":    Bench::test_reset_clk();
             "reset_hclk":   Bench::test_reset_hclk();
             "reset_both":   Bench::test_reset_both();
