@@ -119,6 +119,39 @@ Head means       -32768 to 32767          signed 16 bits, 4 fraction bits
 Head scales      0 to 65535               unsigned 16 bits, 4 fraction bits
 ===============  =======================  ==================================
 
+3.2.1 Rounding after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rounding ECO of ``epn_part`` follows the reference decoder, which rounds
+the shift half away from zero. The frozen design rounds half up, as given
+above. After the ECO the result for s > 0 is::
+
+    r = (p + 2^(s - 1)) >> s            when p >= 0
+    r = (p + 2^(s - 1) - 1) >> s        when p < 0, arithmetic shift
+
+Only a negative product that lies exactly half way between two results
+changes, and it moves one step away from zero. A result at s = 0, every
+result that is not a tie and the clamps stay as they are. The half-point
+values are listed below as p / 2^s.
+
+=========  ============  =================
+p / 2^s    Frozen (r)    After the ECO (r)
+=========  ============  =================
++2.5       +3            +3
++1.5       +2            +2
++0.5       +1            +1
+-0.5       0             -1
+-1.5       -1            -2
+-2.5       -2            -3
+=========  ============  =================
+
+The mean rounding of section 3.3 is not part of the ECO. A tie of a head mean
+at -0.5 to -2.5 therefore changes the mean by one step of 1/16 and leaves
+mean_int as it was, while a tie at -8.5, -24.5 or -40.5 moves mean_int from 0,
+-1 and -2 to -1, -2 and -3. Negative results of the context, hidden and scale
+outputs are clamped to 0 in both designs, so only the means show the change
+at the pins.
+
 3.3 Mean rounding
 -----------------
 
@@ -308,6 +341,16 @@ last part commits the whole word. The rule is given in the Coppermine-EPN
 Interface Specification, section 4. The engine owns all macro ports while it
 runs, and the spine answers host access to a partition with ERROR in that time.
 
+The offsets of section 3.5 are read from a table in flip-flops, which each
+partition loads from weight words 464 to 467 at every START, before its first
+index is formed. The table is read only while the engine is busy, and no host
+access reaches a partition in that time (Coppermine-EPN Interface
+Specification, section 6.2). What the table holds between images therefore
+reaches no output. A fault of the loader that shows only between images, such
+as a table word taken from the address of a host access that met a load
+request, cannot be observed by any legal input sequence at the pins of the
+block or of the partition.
+
 
 5 Pipelines and latencies
 =========================
@@ -473,37 +516,46 @@ The top is a landscape die. The partitions fill the four quadrants, a spine
 band runs across the middle, a plain channel separates the west and east
 copies, and a margin ring holds the port registers and lane registers. The
 sizes follow from the partition outline of section 8.2 and the placement grid
-of section 8.3 (0.432 um in x, 0.54 um in y). The west margin is 8 um rounded
-down to the grid, the east copies lie at the first grid point at least 10 um
-beyond the west copies, and the east margin equals the west. The south and
-north margins are 8 um rounded up to the grid. The spine band is 45 um rounded
-up to the grid, because it carries every wire between the partition pins and
-the spine logic below M6, while the partitions own M1 to M5 over their whole
-outlines. A band of 30.24 um overflowed global routing at the inner ends of
-the partitions once their abstract blocked those layers. The sizes are listed
-below.
+of section 8.3 (0.432 um in x, 0.54 um in y).
+
+The height is set first. The south and north margins are 8 um rounded up to
+the grid. The spine band is 45 um rounded up to the grid, because it carries
+every wire between the partition pins and the spine logic below M6, while the
+partitions own M1 to M5 over their whole outlines. A band of 30.24 um
+overflowed global routing at the inner ends of the partitions once their
+abstract blocked those layers. The height is therefore 2 x 8.100 + 2 x
+125.280 + 45.360 = 312.120 um.
+
+The width is 1.5 times the height, 468.180 um, which is a whole number of
+0.054 um sites. The east copies lie at the first grid point at least 10 um
+beyond the west copies, so the copies and the channel take 2 x 214.152 +
+10.056 = 438.360 um. The west margin is half of the remaining 29.820 um
+rounded down to the 0.432 um grid, 14.688 um, and the east margin takes the
+rest, 15.132 um. The wider margins hold the hyperprior and AHB-Lite port
+registers on the west edge and the latent output registers on the east edge.
+The sizes are listed below.
 
 =====================  ==========  ==========
 Item                   x (um)      y (um)
 =====================  ==========  ==========
-Margin                 7.776       8.100
+West or south margin   14.688      8.100
 Partition              214.152     125.280
 Channel or spine band  10.056      45.360
 Partition              214.152     125.280
-Margin                 7.776       8.100
-Die                    453.912     312.120
+East or north margin   15.132      8.100
+Die                    468.180     312.120
 =====================  ==========  ==========
 
-The aspect ratio is 1.454. The instances are placed as follows, with the origin
+The aspect ratio is 1.500. The instances are placed as follows, with the origin
 at the lower left corner of each placed copy.
 
 =========  ========  ===========  =========  =======
 Instance   Quadrant  Orientation  x (um)     y (um)
 =========  ========  ===========  =========  =======
-u_part0    NW        R0           7.776      178.740
-u_part1    NE        MY           231.984    178.740
-u_part2    SW        MX           7.776      8.100
-u_part3    SE        R180         231.984    8.100
+u_part0    NW        R0           14.688     178.740
+u_part1    NE        MY           238.896    178.740
+u_part2    SW        MX           14.688     8.100
+u_part3    SE        R180         238.896    8.100
 =========  ========  ===========  =========  =======
 
 The hyperprior port, the AHB-Lite port, the resets and the test ports are on
@@ -512,7 +564,9 @@ south edge and ``clk`` enters at the southwest corner. Lane input and output
 registers are placed in the south margin at their pins. The gather register and
 the stall register are placed at the die centre. Spine logic that serves one
 partition (its lane, its reset register and its alignment buffer) is placed
-near that partition's pins.
+near that partition's pins. No port lies on the north edge, so the north
+margin is kept free of logic by a soft placement blockage. Spine logic that
+spilled into it made wires that crossed the north copies on M7.
 
 8.2 Partition
 -------------
@@ -571,7 +625,8 @@ merged where macros abut. That width routed with markers left at the mouth of
 the 16 um weight channel, so W was raised by 4.752 um (eleven steps of the
 0.432 um grid of section 8.3), all given to the weight channel, to 214.152 um.
 The die then grew to 453.912 x 302.400 um at the same aspect ratio, and to
-453.912 x 312.120 um with the wider spine band of section 8.1.
+468.180 x 312.120 um with the wider spine band and the wider east and west
+margins of section 8.1.
 
 ==========================================  ============
 Item                                        Area (um2)
@@ -626,7 +681,7 @@ an R0 or MX copy, which is on track when X0 is a multiple of 0.048 um, and at
 X0 + W - x in an MY or R180 copy, which is on track only when X0 + W is 0.024
 um modulo 0.048. The width W = 214.152 um is 0.024 um modulo 0.048, and any
 copy whose origin is a multiple of 0.048 um in x is therefore on track. The
-origins of section 8.1 are 18 and 537 times 0.432 um in x, which also puts them
+origins of section 8.1 are 34 and 553 times 0.432 um in x, which also puts them
 on the 0.054 um site grid, and 20 and 308 row pairs in y.
 
 8.4 Routing layers
@@ -743,9 +798,10 @@ outstanding when ``rst_n`` asserts completes with ERROR. The response logic of
 the AHB slave takes ``hresetn`` straight from the pin as a synchronous reset,
 and its address-phase capture has no reset. Neither waits for the delayed
 internal reset, and an access that starts in the first hclk cycle after
-``hresetn`` rises is not lost. An asynchronous release cannot make these
-registers metastable, because they already hold their reset values while the
-bus is idle. The outcome of each reset at the ports and the minimum reset
+``hresetn`` rises is not lost. For these registers ``hresetn`` is a data
+input, so the SoC must release it synchronously to hclk, and it is timed as
+an hclk input with the AHB-Lite budget of 1.0 ns. Only the reset
+synchronizers take it asynchronously. The outcome of each reset at the ports and the minimum reset
 lengths are given in the Coppermine-EPN Interface Specification, section 5.
 
 
