@@ -392,7 +392,7 @@ the earlier outline::
 
 The same runs took the new reset constraints (section 3.5 of the design
 review): ``hresetn`` is timed as an hclk input, and only the synchronizers'
-clears keep a bound and lose hold. Six runs led to the layout that is
+clears keep a bound and lose hold. Seven runs led to the layout that is
 signed off.
 
 ==========================================  ===========  ===========  ===========  ============  ===========
@@ -407,8 +407,10 @@ Run                                         Setup after  Setup after  Setup on  
 4. as 3, the centre logic guided too        +22.1        -45.5        +65.3        861,950       met
 5. as 4, ``rst_n`` asynchronous in the      -4.6         -52.2        +40.2        846,348       met
    functional mode
-6. as 5, port buffers restored after        +0.1         -67.3        +29.4        845,320       met, kept
+6. as 5, port buffers restored after        +0.1         -67.3        +29.4        845,320       met
    repair
+7. as 6, strings of single clock buffers    +0.1         -61.7        +32.3        837,676       met, kept
+   cut behind the gates
 ==========================================  ===========  ===========  ===========  ============  ===========
 
 Run 1 blocked the north margin, which has no port. The logic that used to
@@ -460,8 +462,21 @@ routing stage fails if routed repair leaves one. Run 6 restored seven after
 placement and none later, and no data input of its routed netlist meets
 logic directly.
 
-The families of section 6 on the kept layout, run 6 (``make top-overfly``,
-routing stage's extraction):
+Run 6 met timing, but the flat clock check of its sign-off parasitics
+failed at SS: 72.2 ps of nominal skew and 112.4 ps derated, where the limit
+is 100 ps. All 32 registers behind ``clock_gate_clone_1`` were clocked at
+581 ps derated, 44 ps after the next gate's branch. The tree builder had
+given that branch a string of seven BUFx24, each driving only the next, in
+front of the leaf buffer, and routed, the string came out 44 ps later than
+the tree stage's estimate, while every padded branch came out within a few
+picoseconds of it. The tree stage now cuts each such string down to its
+last buffer and pads the branch to the common target like the others (run
+7, seven buffers taken out). On the routing stage's extraction run 7 reads
+42.0 ps nominal and 80.1 ps derated at SS, where run 6 read 75.7 and
+115.7 ps.
+
+The families of section 6 on run 6 (``make top-overfly``, routing stage's
+extraction). Run 7 changes only the clock tree behind one gate:
 
 ========================  ======  ==============  ============  ============  ==========
 Family                    Nets    Off the band    M6 over the   M7 over the   Worst

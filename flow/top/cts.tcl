@@ -223,6 +223,41 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
 
 set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root -max_skew $skew_limit
+
+# The tree builder may give a gate's small branch a string of single
+# buffers, each driving the next, to match the levels of larger branches.
+# Routed, such a string came out 44 ps later than this stage's estimate
+# (seven BUFx24 in front of 32 registers), while a padded branch came out
+# as estimated. Each string is cut down to its last buffer, and the branch
+# is padded to the target below like the others.
+proc single_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}]
+}
+
+set chain_buffers 0
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+    set gate_inst [$block findInst [get_full_name $gate]]
+    set head [[$gate_inst findITerm GCLK] getNet]
+    while 1 {
+        set load [single_load $head]
+        if {$load eq "NULL"} break
+        set first [$load getInst]
+        if {![string match BUF* [[$first getMaster] getName]]} break
+        set middle [[$first findITerm Y] getNet]
+        set next [single_load $middle]
+        if {$next eq "NULL" || ![string match BUF* [[[$next getInst] getMaster] getName]]} break
+        $next disconnect
+        $next connect $head
+        odb::dbInst_destroy $first
+        odb::dbNet_destroy $middle
+        incr chain_buffers
+    }
+}
+puts "cts: $chain_buffers buffers taken out of single-load strings behind the clock gates"
 set tree_built [llength [$block getInsts]]
 
 # ----------------------------------------------------------------------------
