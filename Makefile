@@ -910,11 +910,11 @@ SIGNOFF_OUT := build/signoff
         ir-drop-sum ir-drop-sum-bad
 
 signoff-part: $(PART_DIR)/final.gds
-	signoff run signoff/epn_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/epn_part \
+	signoff run signoff/epn_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/epn_part \
 	    > $(SIGNOFF_OUT)/epn_part.log 2>&1; status=$$?; tail -3 $(SIGNOFF_OUT)/epn_part.log; exit $$status
 
 signoff-top: $(TOP_DIR)/final.gds $(TREE_VIEWS)
-	signoff run signoff/epn_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/epn_top \
+	signoff run signoff/epn_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/epn_top \
 	    > $(SIGNOFF_OUT)/epn_top.log 2>&1; status=$$?; tail -3 $(SIGNOFF_OUT)/epn_top.log; exit $$status
 
 ROUTED_CHECKS := FLAT_PART_NETLIST=$(SIGNOFF_OUT)/epn_part/layout/final.v \
@@ -992,16 +992,23 @@ signoff-checks:
 	for check in top-scan-sim-routed sim-xcheck; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	for check in handoff handoff-check handoff-check-bad; do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
 	exit $$status
+
+# The frozen design first, then the ECO on its routed partition and the
+# top reassembled on it, then the hand-off views of both. SIGNOFF_FLAGS
+# passes options to every sign-off run, for example --release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := signoff-part signoff-top signoff-checks \
+                 eco-signoff eco-signoff-top eco-signoff-checks \
+                 handoff handoff-check handoff-check-bad
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	for step in signoff-part signoff-top signoff-checks; do \
+	for step in $(SIGNOFF_STEPS); do \
+	    start=$$SECONDS; \
 	    $(MAKE) --no-print-directory $$step || status=1; \
+	    echo "signoff: $$step took $$((SECONDS - start)) s"; \
 	done; \
 	exit $$status
 
@@ -1333,7 +1340,7 @@ eco-count-bad:
 
 # The whole sign-off of the ECO database, against the frozen one.
 eco-signoff: $(ECO_PART_DIR)/final.gds $(ECO_PART_DIR)/equivalence/verdict.txt $(ECO_DIR)/design_part.json
-	signoff run signoff/epn_part_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_DIR)/signoff_part \
+	signoff run signoff/epn_part_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff_part \
 	    > $(ECO_DIR)/signoff_part.log 2>&1; status=$$?; tail -3 $(ECO_DIR)/signoff_part.log; exit $$status
 
 # ============================================================================
@@ -1446,7 +1453,7 @@ eco-signoff-top: $(ECO_TOP_DIR)/final.gds $(ECO_VIEWS)
 	@for input in $(ECO_DIR)/design_top.json $(ECO_DIR)/signoff_part/report.json; do \
 	    test -s $$input || { echo "eco: FAIL no $$input"; exit 1; }; \
 	done
-	signoff run signoff/epn_top_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_DIR)/signoff_top \
+	signoff run signoff/epn_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff_top \
 	    > $(ECO_TOP_DIR)/signoff.log 2>&1; status=$$?; tail -3 $(ECO_TOP_DIR)/signoff.log; exit $$status
 
 # Without a repair the reassembled DEF must equal the frozen one. It then
