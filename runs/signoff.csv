@@ -14,19 +14,35 @@ epn_part,setup_slack_ns,0.046495
 epn_part,synth_cells,30459
 epn_part,timed_endpoints,47248
 epn_part,wire_length_um,499217
+epn_part_eco,bench_anchor_cycles,512
+epn_part_eco,bench_nonanchor_cycles,800
+epn_part_eco,bench_slot_latency_cycles,6
+epn_part_eco,cell_area_um2,7106.31
+epn_part_eco,core_area_um2,26585.8
+epn_part_eco,die_area_um2,26829
+epn_part_eco,eco_cells_changed,666
+epn_part_eco,excepted_endpoints,0
+epn_part_eco,exceptions,4
+epn_part_eco,hold_slack_ns,0.005253
+epn_part_eco,period_ns,0.943
+epn_part_eco,power_mw,54.3389
+epn_part_eco,setup_slack_ns,0.04001
+epn_part_eco,synth_cells,30737
+epn_part_eco,timed_endpoints,47248
+epn_part_eco,wire_length_um,500374
 epn_top,bench_anchor_cycles,512
 epn_top,bench_nonanchor_cycles,800
 epn_top,bench_slot_latency_cycles,6
-epn_top,cell_area_um2,4509.64
-epn_top,core_area_um2,140903
-epn_top,die_area_um2,141675
-epn_top,excepted_endpoints,562
-epn_top,exceptions,10
-epn_top,hold_slack_ns,0.006326
-epn_top,max_delays_ns,5.943
+epn_top,cell_area_um2,3764.63
+epn_top,core_area_um2,145354
+epn_top,die_area_um2,146128
+epn_top,excepted_endpoints,400
+epn_top,exceptions,11
+epn_top,hold_slack_ns,0.008249
+epn_top,max_delays_ns,14.886
 epn_top,period_ns,0.943
-epn_top,power_mw,224.794
-epn_top,setup_slack_ns,0.035999
-epn_top,synth_cells,11210
-epn_top,timed_endpoints,25236
-epn_top,wire_length_um,1.14865e+06
+epn_top,power_mw,224.741
+epn_top,setup_slack_ns,0.029708
+epn_top,synth_cells,11225
+epn_top,timed_endpoints,25232
+epn_top,wire_length_um,837145
