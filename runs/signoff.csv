@@ -46,3 +46,20 @@ epn_top,setup_slack_ns,0.029708
 epn_top,synth_cells,11225
 epn_top,timed_endpoints,25232
 epn_top,wire_length_um,837145
+epn_top_eco,bench_anchor_cycles,512
+epn_top_eco,bench_nonanchor_cycles,800
+epn_top_eco,bench_slot_latency_cycles,6
+epn_top_eco,cell_area_um2,3764.63
+epn_top_eco,core_area_um2,145354
+epn_top_eco,die_area_um2,146128
+epn_top_eco,eco_top_cells_changed,0
+epn_top_eco,excepted_endpoints,400
+epn_top_eco,exceptions,11
+epn_top_eco,hold_slack_ns,0.008249
+epn_top_eco,max_delays_ns,14.886
+epn_top_eco,period_ns,0.943
+epn_top_eco,power_mw,224.761
+epn_top_eco,setup_slack_ns,0.029708
+epn_top_eco,synth_cells,11225
+epn_top_eco,timed_endpoints,25232
+epn_top_eco,wire_length_um,837145
