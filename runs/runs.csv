@@ -49,3 +49,13 @@ top_route_band45_centre60,detailed route,11.2,0.0,8.2,0,0,112076
 top_route_blocked_band45,detailed route,17.3,0.0,6.8,0,0,111852
 top_route_bump_mesh_m6_moved,detailed route,34.3,0.0,6.2,0,0,111790
 top_route_bump_mesh_m6_half_pitch,detailed route,36.1,0.0,6.0,0,0,112059
+top_route_3to2_north_blocked,detailed route,-53.2,-287.3,5.1,0,0,
+top_route_3to2_lane_buffers_channel,global route,,,,20000,,
+top_route_3to2_bridge_centre,detailed route,53.6,0.0,5.5,0,0,
+top_route_3to2_centre_logic,detailed route,65.3,0.0,14.7,0,0,
+top_route_3to2_rst_async,detailed route,40.2,0.0,12.1,0,0,
+top_route_3to2_port_buffers,detailed route,29.4,0.0,11.4,0,0,111277
+top_route_3to2_chains_cut,detailed route,32.3,0.0,8.6,0,0,111314
+top_signoff_3to2,sign-off,29.7,0.0,8.2,0,0,111314
+part_eco,sign-off,40.0,0.0,5.3,0,0,18949
+top_eco,sign-off,29.7,0.0,8.2,0,0,111314
