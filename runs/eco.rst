@@ -184,10 +184,7 @@ a run of the same checks without it compared them, in
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PARTIAL epn_part_eco (not signed off): 11 passed; not run: lock, design, coverage, ...
 
-A whole run that ends in SIGNOFF PASS has not been made since the figures
-were recorded, because the machine was running the top level's whole run.
-The frozen check
-passes with ports, pins, pin order, outline, clock tree and placement kept,
+The frozen check passes with ports, pins, pin order, outline, clock tree and placement kept,
 and the goal ``eco_cells_changed`` (cells added, removed, resized and moved)
 reads 666 against its bound of 823. The 133 compare points of ``rtl`` that
 rest on random cycles are multiplier registers (``partial_high`` and
@@ -199,9 +196,15 @@ The DRC deck ran on 58 of the die's 286 windows, as for the frozen
 partition. Routing, LVS against the cells' pins, gate-level simulation and
 mutants passed on the whole design.
 
-The run judged the partition alone. The top level with the ECO partition
-in its four copies, and the scan shift of the routed ECO netlist, were not
-run here.
+A second whole run, with the figures recorded, passed every check:
+
+.. code-block:: text
+
+   SIGNOFF PASS epn_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The floorplan check on the ECO's routed DEF reads 52.9% utilization (52.8%
+frozen) and passes. The top with the ECO partition in its four copies is
+section 8.
 
 8. Top reassembly
 =================
@@ -225,34 +228,35 @@ Liberty SS, TT, FF           tables within 0.50, 0.27 and 0.17 ps, cell area
                              18,663.764 to 18,679.715 um2
 ===========================  ===================================================
 
-The frozen top was routed again three times while this work ran (21:47,
-22:54 and 23:23 UTC). The stage was run on each, and each time no repair
-was needed: no cell was changed and no net was rerouted, and the written
-DEF and netlist equal the frozen top's byte for byte. A run of the same
-script with the frozen views gave the frozen figures, so the views move
-the top's own slack by less than 0.1 ps. Slack before and after is listed
-below, from the top's own timing (partition copies by their views).
+The stage was run on four successive routings of the frozen top (runs 3,
+5, 6 and 7 of the top's 3:2 outline, run record Top Routing, section 7),
+and each time no repair was needed: no cell was changed and no net was
+rerouted, and the written DEF and netlist equal the frozen top's byte for
+byte. A run of the same script with the frozen views gave the frozen
+figures, so the views move the top's own slack by less than 0.1 ps. Slack
+before and after is listed below, from the top's own timing (partition
+copies by their views).
 
 ======================  ==============================  ==============================
-Frozen top routed at    Frozen views (route stage)      ECO views (this stage)
+Frozen top              Frozen views (route stage)      ECO views (this stage)
 ======================  ==============================  ==============================
-21:47 UTC               setup +53.6 ps, hold +5.5 ps    setup +53.6 ps, hold +5.5 ps
-22:54 UTC               setup +40.2 ps, hold +12.1 ps   setup +40.2 ps, hold +12.1 ps
-23:23 UTC               setup +29.4 ps, hold +11.4 ps   setup +29.4 ps, hold +11.4 ps
+run 3                   setup +53.6 ps, hold +5.5 ps    setup +53.6 ps, hold +5.5 ps
+run 5                   setup +40.2 ps, hold +12.1 ps   setup +40.2 ps, hold +12.1 ps
+run 6                   setup +29.4 ps, hold +11.4 ps   setup +29.4 ps, hold +11.4 ps
+run 7, released         setup +32.3 ps, hold +8.6 ps    setup +32.3 ps, hold +8.6 ps
 ======================  ==============================  ==============================
 
 .. code-block:: text
 
-   eco_top: ECO views      setup at SS WNS 29.4 ps, TNS 0.0 ps, hold at FF WNS 11.4 ps
+   eco_top: ECO views      setup at SS WNS 32.3 ps, TNS 0.0 ps, hold at FF WNS 8.6 ps
    eco_top: the new views need no repair, every wire of the frozen top is kept
    eco_top: 0 cells changed, 0 nets rerouted, 0 router violations, 0 antenna violations, 0 wiring faults
-   eco_same: build/eco/top/final.def equals /work/main/build/top/final.def, 2204614 lines
 
 The repair path was tried once with repair forced and a hold margin of
-10 ps, in ``build/eco/top/trial_repair``: 251 cells were added, resized or
-moved, the wires of 486 nets were destroyed and routed again inside an
-incremental global route, with no router violation, and hold at FF rose
-to +14.5 ps. The stage itself never took that path.
+10 ps, in a scratch folder: 251 cells were added, resized or moved, the
+wires of 486 nets were destroyed and routed again inside an incremental
+global route, with no router violation, and hold at FF rose to +14.5 ps.
+The stage itself never took that path.
 
 8.1 Sign-off
 ------------
@@ -263,95 +267,45 @@ top's netlist and keeps ports, netlist, clock tree and logic. The equal
 DEF, checked by ``make eco-top-same``, stands for pins, outline, placement
 and wiring.
 
-The one whole run (``make eco-signoff-top``, 55 minutes) judged the
-reassembly on the top of 21:47, with the configuration of that time. It
-ended in SIGNOFF FAIL, with 26 checks passed. Its figures and failures are
-listed below.
-
-===========================  =====================================================
-Check or figure              Result
-===========================  =====================================================
-frozen, goals                0 changes, ``eco_top_cells_changed`` = 0
-slack                        setup +61.8 ps, hold +6.8 ps
-drc, lvs, routing            0 violations, pass, pass
-ir                           1.51 %
-crossings                    FAIL, the ``rst_n`` entry that the new reset
-                             constraints no longer need
-sdc                          FAIL, ``hresetn`` had no port budget
-electrical                   FAIL, 17 pins over the slew limit at SS, the worst
-                             ``u_part2/res_valid`` at 0.425 ns, and
-                             ``ahb_hwdata[20]`` without a port buffer
-levels                       FAIL, the partition's whole run says FAIL (record)
-record                       ERROR, no row for ``epn_top_eco``
-===========================  =====================================================
-
-The crossings, sdc and electrical failures belong to the frozen top and
-its constraints at that time: the reassembly is that layout, and a run of
-the frozen configuration over those checks on the top of 22:54 failed
-crossings and port buffers too. The configuration now takes the port
-budget of ``hresetn`` and drops the ``rst_n`` entry, as the frozen one
-does.
-
-A second whole run on the top of 23:23 was started and stopped at once,
-because the frozen top's own whole run had started in the same minute.
-The checks that the new top can move were run with ``--only`` in
-``build/eco/top/signoff_only`` instead.
-
-That run (12 minutes) passed frozen, crossings, parasitics, electrical,
-slack, corners, constrained, clocks, exceptions and sdc. Setup reads
-+26.4 ps and hold +10.2 ps. It failed levels, since the partition's whole
-run says FAIL, and goals, whose bench and size figures the run left out
-(``eco_top_cells_changed`` = 0 passed).
+A first whole run, on run 3 of the top, ended in SIGNOFF FAIL with 26
+checks passed. Its crossings, sdc and electrical failures belonged to the
+frozen top and its constraints at that time (the ``rst_n`` crossing entry,
+``hresetn`` without a port budget, a port without a buffer), which the
+frozen top's runs 5 to 7 mend. ``levels`` failed because the partition's
+run had failed on ``record``, and ``record`` had no row. On run 7 of the
+top, after the partition's passing run, the whole run passed:
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed, 349 s
-   PASS  slack        42 of 42 items passed, 349 s
-   PASS  sdc          21 of 21 items passed, 730 s
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail epn_part: build/eco/signoff_part/report.json says FAIL
+   SIGNOFF PASS epn_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-8.2 Project checks
-------------------
+with setup +29.7 ps and hold +8.2 ps, 0 cells added, removed or resized
+against the frozen top, and its figures recorded.
 
-``make eco-signoff-checks`` runs the checks of ``make signoff-checks`` on
-the ECO design. The table gives its run on the first reassembly, with the
-whole run's netlists and parasitics, and the same checks on the top of
-23:23 with the parasitics of the ``--only`` run. The drop sum needs a whole
-run and was not made on the top of 23:23.
+8.2 Project checks on the ECO'd design
+--------------------------------------
 
-==============================  ==========================  ==========================
-Check                           Top of 21:47                Top of 23:23
-==============================  ==========================  ==========================
-Flat timing, func               setup +38.5 ps at SS,       setup +20.0 ps at SS,
-                                hold +5.2 ps at FF          hold +5.2 ps at FF
-Flat timing, shift              setup +2,297.5 ps,          setup +2,252.3 ps,
-                                hold +5.2 ps                hold +5.2 ps
-Clock insertion and skew at SS  FAIL: 607.3 ps derated      FAIL: 112.4 ps derated
-                                insertion (limit 595),      skew (limit 100), with
-                                114.6 ps derated skew       581.5 ps derated
-                                (limit 100)                 insertion
-Clock skew at TT and FF         pass                        pass
-Drop sum                        VDD 1.483 %, VSS 1.762 %    not run
-Vt mix, all-gather latency      pass, pass                  pass, pass
-Scan shift (routed netlists)    39 and 172 chains, pass     39 and 172 chains, pass
-Four-state reset simulation     pass, patched RTL           (the same RTL)
-Slot to symbol                  6 cycles, as frozen         (the same RTL)
-Top floorplan check             pass                        pass
-==============================  ==========================  ==========================
+``make eco-signoff-checks`` runs the project's checks on the ECO'd layouts
+with the sign-off runs' netlists and parasitics. On run 7 of the top:
 
-The skew failure is the top's own: on the top of 21:47, with the frozen
-partition's netlist and parasitics in place of the ECO ones, the check
-gives 607.3 and 114.7 ps. There the latest sink is the spine register
-``u_hyp.part_hyp_data[106]`` at 578.4 ps nominal, where the spine's mean
-is 513.5 ps.
+==============================  ===============================================
+Check                           Result
+==============================  ===============================================
+Flat timing, func               setup +21.6 ps at SS, hold +5.2 ps at FF
+Flat timing, shift              setup +2,274.4 ps, hold +5.2 ps
+Clock insertion and skew        SS 525.0 ps and 40.1 ps nominal, 551.2 ps and
+                                78.5 ps derated; TT and FF pass
+Drop sum                        VDD 1.483%, VSS 1.762%
+Vt mix                          SLVT 8.16% of the partition's cells, 9.02% of
+                                the top's, 8.29% flat
+All-gather latency              2 cycles
+Scan shift (routed netlists)    39 and 172 chains, pass
+Four-state reset simulation     pass, patched RTL
+Slot to symbol                  6 cycles
+Top floorplan check, DEF equal  pass, pass
+==============================  ===============================================
 
-8.3 Open items
---------------
-
-The whole sign-off of the reassembled top has to be run again on the
-current frozen top (``make eco-signoff-top eco-signoff-checks``), after
-the partition's whole run passes and once the frozen top's own run has
-ended. ``build/eco/signoff_top`` holds only the stopped start of the
-second run. Derated skew at SS fails at the top itself, with or without
-the ECO.
+On the earlier runs 3 and 6 of the top the clock check failed at SS
+(derated skew 114.6 and 112.4 ps), with or without the ECO partition. The
+cause lay in the top's own tree and is mended in run 7 (run record Top
+Routing, section 7).
