@@ -12,9 +12,10 @@ a failing case. A second review of the revised plan found five more cases. The
 fixes are part of the Coppermine-EPN Specification and the Coppermine-EPN
 Interface Specification.
 
-The table below lists the findings of the first review as rows 1.1 to 1.12 and
-the cases of the second review as rows 2.1 to 2.5, with the test or run that
-covers each. A status of passes names the commit at which every covering run
+The table below lists the findings of the first review as rows 1.1 to 1.12,
+the cases of the second review as rows 2.1 to 2.5 and the findings of a
+review of the signed-off layouts as rows 3.1 to 3.7, with the test or run
+that covers each. A status of passes names the commit at which every covering run
 passed.
 
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
@@ -121,4 +122,59 @@ passed.
 |      | rises, which the protocol allows, has    |          | ``ahb_hreadyout`` stays low in its data  |                                  |                          |
 |      | its address phase ignored and is lost.   |          | phase until the internal reset ends, and |                                  |                          |
 |      |                                          |          | the access is then served.               |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 3.1  | The die is 453.912 x 312.120 um, an      | medium   | The width is derived as 1.5 times the    | top-check and top-check-bad in   | passes: ratio 1.5000;    |
+|      | aspect ratio of 1.454, while the outline |          | height: 468.180 x 312.120 um, with west  | continuous integration,          | the earlier outline      |
+|      | is a 3:2 landscape. It drifted when the  |          | and east margins of 14.688 and 15.132 um | top-check-routed in make signoff | fails 14.268 um off      |
+|      | spine band grew from 30.24 to 45.36 um.  |          | and the channel at 10.056 um             |                                  |                          |
+|      |                                          |          | (Coppermine-EPN Specification, section   |                                  |                          |
+|      |                                          |          | 8.1). The top's floorplan check holds    |                                  |                          |
+|      |                                          |          | the ratio within one site of 1.5.        |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 3.2  | The floorplan check fails a partition    | medium   | The check holds the routed utilization   | part-check-bad and               | passes: 52.8% routed,    |
+|      | only above 53% utilization. An outline   |          | within 52.0% to 54.0%, ends included,    | part-check-routed-bad with the   | 48.5% placed; the padded |
+|      | padded well beyond its cells, to 40% for |          | which is 53% plus or minus one point. At | outline padded by 23.328 um      | outline fails at 43.8%   |
+|      | example, passes it, although the outline |          | placement, before the tree and repair    |                                  | and 40.2%                |
+|      | is derived at 53%.                       |          | cells, the floor is 47.0%.               |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 3.3  | The Vt check measures the SLVT share by  | medium   | The check judges the share of cells at   | Vt mix check on the routed and   | passes on the routed     |
+|      | cell area, while the limit of 35% is a   |          | each level and flat (four partition      | placed netlists; vt-share-bad,   | netlists (commit         |
+|      | share of the cells. Small cells in SLVT  |          | copies and the top), and reports the     | whose small cells in SLVT give   | 017114f): partition      |
+|      | can break the limit while the area share |          | area share beside it.                    | 50.5% of the cells and 26.2% of  | 8.00% of cells (5.81% of |
+|      | stays well under it.                     |          |                                          | the area                         | area), top 17.68%        |
+|      |                                          |          |                                          |                                  | (17.77%), flat 9.64%     |
+|      |                                          |          |                                          |                                  | (7.45%)                  |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 3.4  | The routed picture of the top shows      | medium   | The centre guide holds the gather and    | make top-overfly on the earlier  | passes: 1,611 nets and   |
+|      | dense M7 wiring over the inner halves of |          | broadcast registers with the inverters   | and the new routed top, make     | 73,271 um over the       |
+|      | all four partition copies, up to the     |          | and buffers behind them, and the         | top-overfly-bad                  | copies against 3,289 and |
+|      | north and south die edges. Spine logic   |          | register file and bridge with their own  |                                  | 238,353 um before; at    |
+|      | placed outside the spine band draws its  |          | logic. The north margin takes a soft     |                                  | most 28% of the free M6  |
+|      | wires out of the band and over the       |          | blockage. The nets left over the copies  |                                  | or M7 tracks over a copy |
+|      | copies.                                  |          | follow from the lane, scan and latent    |                                  |                          |
+|      |                                          |          | ports (Top Routing record, sections 6    |                                  |                          |
+|      |                                          |          | and 7).                                  |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 3.5  | The response registers of the AHB slave  | high     | The SDC times ``hresetn`` to these       | timing and crossings checks of   | passes: +450.8 ps setup  |
+|      | take ``hresetn`` from the pin as a       |          | registers as an hclk input with the      | the top's sign-off run on the    | and +49.1 ps hold from   |
+|      | synchronous reset, while the pin was     |          | AHB-Lite budget of 1.0 ns, for setup and | new constraints, flat timing,    | hresetn on the routed    |
+|      | constrained and described as             |          | hold, and the reset exceptions are       | +test=reset_hclk,                | top; crossings pass      |
+|      | asynchronous. A release close to an hclk |          | narrowed to the clears of the            | +test=reset_both                 |                          |
+|      | edge, with an address phase in the first |          | synchronizers. The integration notes     |                                  |                          |
+|      | cycle after it, can violate their setup  |          | require the SoC to release ``hresetn``   |                                  |                          |
+|      | or hold time and leave the slave         |          | synchronously to hclk, and allow an      |                                  |                          |
+|      | metastable.                              |          | asynchronous assertion.                  |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 3.6  | Mutant 5 of the partition draw survives. | low      | None. Every START reloads the table      | +test=offsets, on the design and | passes on both; no word  |
+|      | The offset table loader advances without |          | before its first read, and the table is  | on the mutant applied to a copy  | wrong at a START or an   |
+|      | a grant, and a table word is wrong for   |          | read only while the engine is busy, when | of the RTL, with a probe of the  | index read, and the      |
+|      | up to 8 cycles after a host access that  |          | no host access reaches a partition. No   | table in a copy of the bench     | mutant stays a survivor  |
+|      | meets a load request.                    |          | legal sequence can observe the mutant    |                                  |                          |
+|      |                                          |          | (Coppermine-EPN Specification, section   |                                  |                          |
+|      |                                          |          | 4.3).                                    |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 3.7  | No make signoff has run on a clean clone | medium   | One make signoff on a clean clone runs   | make signoff on a clean clone    | open: running            |
+|      | since the fixes to the partition views'  |          | every level, the ECO included, with the  |                                  |                          |
+|      | make rules and to the GDS time stamps.   |          | sign-off command and the project's       |                                  |                          |
+|      |                                          |          | checks.                                  |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
