@@ -202,3 +202,52 @@ and ``runs/signoff.csv`` did not change. The project's own checks
 (``make signoff-checks``) gave the same figures again: flat setup +27.8 ps,
 hold +5.2 ps in both modes, insertion 521.7 ps and skew 39.4 ps nominal
 (77.4 ps derated) at SS, the scan shift through all 172 chains.
+
+6. The 3:2 top and the release runs
+===================================
+
+The top was laid out again on its 3:2 outline (run record Top Routing,
+section 7). The whole sign-off runs of its routed runs 4, 6 and 7 found
+the faults below, each mended at its cause in the next run.
+
+========  =====================================================  ============================================
+Top run   Sign-off result                                        Fix
+========  =====================================================  ============================================
+4         crossings: the ``rst_n`` crossing into the aligning    ``rst_n`` asynchronous in the functional
+          registers matched nothing; electrical: six             mode; port buffers restored after repair
+          ``ahb_haddr`` ports met logic with no buffer
+6         crossings and electrical pass; the flat clock check    strings of single clock buffers cut behind
+          read 112.4 ps of derated skew at SS                    the gates before padding
+7         every check passes                                     released
+========  =====================================================  ============================================
+
+Run 7's whole run with ``--record`` passed every check but ``goals``, which
+failed only on the two pending rows of the throughput goals that the run
+started with. The locked goals for 8 lanes are met (800 and 512 cycles),
+and the rows are removed.
+
+.. code-block:: text
+
+   FAIL  goals        4 of 6 items passed, 0 s
+           fail pending/bench_nonanchor_cycles: nothing fails under the pending row epn_top:goals:bench_nonanchor_cycles: remove the row
+   figures: ... die_area_um2=1.4613e+05 ... wire_length_um=8.3715e+05 power_mw=224.74 ... setup_slack_ns=0.029708 hold_slack_ns=0.008249
+
+The figures of the earlier top and of run 7 are listed below, with the
+project's checks on the sign-off parasitics (``make signoff-checks``).
+
+==============================  ========================  ========================
+Figure                          Earlier top (453.912 um)  Run 7 (468.180 um)
+==============================  ========================  ========================
+Setup at SS, top                +36.0 ps                  +29.7 ps
+Hold at FF, top                 +6.3 ps                   +8.2 ps
+Setup and hold, flat            +27.8 ps, +5.2 ps         +20.3 ps, +5.2 ps
+Insertion at SS, derated        547.8 ps                  551.1 ps
+Skew at SS, nominal / derated   39.4 / 77.4 ps            40.0 / 78.4 ps
+Static drop VDD / VSS           1.19% / 1.49%             1.22% / 1.51%
+Power at TT                     224.8 mW                  224.7 mW
+Signal and clock wire           1,148,653 um              837,145 um
+SLVT share of cells, flat       not counted by cells      8.15%
+==============================  ========================  ========================
+
+The ECO's sign-off runs are in the run record Partition Rounding ECO,
+sections 7 and 8.
