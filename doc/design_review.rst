@@ -173,8 +173,10 @@ passed.
 |      |                                          |          | (Coppermine-EPN Specification, section   |                                  |                          |
 |      |                                          |          | 4.3).                                    |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
-| 3.7  | No make signoff has run on a clean clone | medium   | One make signoff on a clean clone runs   | make signoff on a clean clone    | open: running            |
-|      | since the fixes to the partition views'  |          | every level, the ECO included, with the  |                                  |                          |
-|      | make rules and to the GDS time stamps.   |          | sign-off command and the project's       |                                  |                          |
-|      |                                          |          | checks.                                  |                                  |                          |
+| 3.7  | No make signoff has run on a clean clone | medium   | make signoff on a clean clone rebuilds   | make signoff                     | frozen levels pass:      |
+|      | since the fixes to the partition views'  |          | every level, the ECO included, and runs  | SIGNOFF_FLAGS=--release on a     | SIGNOFF PASS at both     |
+|      | make rules and to the GDS time stamps.   |          | the sign-off command and the project's   | clean clone                      | under the release bars,  |
+|      |                                          |          | checks at each.                          |                                  | every check passes; the  |
+|      |                                          |          |                                          |                                  | ECO levels' part was     |
+|      |                                          |          |                                          |                                  | still running            |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+

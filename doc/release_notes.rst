@@ -7,7 +7,9 @@ Coppermine-EPN Release Notes
 
 Release 1.0 is the first hand-off of Coppermine-EPN to chip integration. It
 holds the frozen design and the rounding ECO laid into it, and the views of
-both. The design to build into the SoC is the ECO'd one.
+both. The design to build into the SoC is the ECO'd one. The release is
+declared once the ECO levels pass their clean-clone sign-off under the
+release bars, as the frozen levels have.
 
 The table below lists what changed since the layouts that were first
 signed off.

@@ -251,3 +251,24 @@ SLVT share of cells, flat       not counted by cells      8.15%
 
 The ECO's sign-off runs are in the run record Partition Rounding ECO,
 sections 7 and 8.
+
+7. Clean-clone run under the release bars
+=========================================
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of commit
+03ec6f4. Its ``runs/signoff.csv`` was brought up to commit 6cd5854 before
+the top's run, since the top's figures of run 7 had been recorded in the
+meantime; that commit changes no input of the flow. The frozen steps gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS epn_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: signoff-part took 2841 s
+   SIGNOFF PASS epn_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: signoff-top took 3628 s
+   signoff: signoff-checks took 159 s
+
+The rebuilt partition and top DEFs and the partition GDS equal the working
+build's byte for byte, and every project check passed with the figures of
+section 6. The steps of the ECO and the hand-off were still running when
+this record was written, so their clean-clone results are not part of it.
