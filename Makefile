@@ -1448,8 +1448,10 @@ $(ECO_TOP_DIR)/final.gds: $(call stamp,$(ECO_TOP_DIR)/final.odb $(ECO_PART_GDS) 
 	    || { tail -20 $(ECO_TOP_DIR)/gds.log; exit 1; }
 	@grep "^gds:" $(ECO_TOP_DIR)/gds.log
 
-# The whole sign-off of the reassembled top, after the ECO partition's.
-eco-signoff-top: $(ECO_TOP_DIR)/final.gds $(ECO_VIEWS)
+# The whole sign-off of the reassembled top, after the ECO partition's. Its
+# design description is built here, since nothing earlier in a clean build
+# writes it.
+eco-signoff-top: $(ECO_TOP_DIR)/final.gds $(ECO_VIEWS) $(ECO_DIR)/design_top.json
 	@for input in $(ECO_DIR)/design_top.json $(ECO_DIR)/signoff_part/report.json; do \
 	    test -s $$input || { echo "eco: FAIL no $$input"; exit 1; }; \
 	done
