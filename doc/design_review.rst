@@ -173,10 +173,11 @@ passed.
 |      |                                          |          | (Coppermine-EPN Specification, section   |                                  |                          |
 |      |                                          |          | 4.3).                                    |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
-| 3.7  | No make signoff has run on a clean clone | medium   | make signoff on a clean clone rebuilds   | make signoff                     | frozen levels pass:      |
-|      | since the fixes to the partition views'  |          | every level, the ECO included, and runs  | SIGNOFF_FLAGS=--release on a     | SIGNOFF PASS at both     |
-|      | make rules and to the GDS time stamps.   |          | the sign-off command and the project's   | clean clone                      | under the release bars,  |
-|      |                                          |          | checks at each.                          |                                  | every check passes; the  |
-|      |                                          |          |                                          |                                  | ECO levels' part was     |
-|      |                                          |          |                                          |                                  | still running            |
+| 3.7  | No make signoff has run on a clean clone | medium   | make signoff on a clean clone rebuilds   | make signoff                     | passes (commit dca7b6f): |
+|      | since the fixes to the partition views'  |          | every level, the ECO included, and runs  | SIGNOFF_FLAGS=--release on a     | SIGNOFF PASS at all four |
+|      | make rules and to the GDS time stamps.   |          | the sign-off command and the project's   | clean clone                      | configurations, every    |
+|      |                                          |          | checks at each. A first clean run found  |                                  | check passes             |
+|      |                                          |          | that the ECO top's sign-off step lacked  |                                  |                          |
+|      |                                          |          | its design description as a              |                                  |                          |
+|      |                                          |          | prerequisite; that is added.             |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+

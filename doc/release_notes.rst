@@ -7,9 +7,12 @@ Coppermine-EPN Release Notes
 
 Release 1.0 is the first hand-off of Coppermine-EPN to chip integration. It
 holds the frozen design and the rounding ECO laid into it, and the views of
-both. The design to build into the SoC is the ECO'd one. The release is
-declared once the ECO levels pass their clean-clone sign-off under the
-release bars, as the frozen levels have.
+both. The design to build into the SoC is the ECO'd one. It is released
+from commit dca7b6f: one ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone rebuilt every level and gave SIGNOFF PASS at ``epn_part``,
+``epn_top``, ``epn_part_eco`` and ``epn_top_eco`` under the sign-off
+command's release bars, with every project check passing (run record Top
+Sign-off, section 7).
 
 The table below lists what changed since the layouts that were first
 signed off.
@@ -29,6 +32,8 @@ Centre logic guided                     gather, broadcast, register-file and bri
                                         (Coppermine-EPN Integration Notes, section 3)
 Throughput goals for 8 lanes            800 cycles a non-anchor and 512 an anchor
                                         position, both met
+ECO top sign-off step                   builds its design description first, which a
+                                        clean build lacked
 ======================================  ==================================================
 
 2 Known limits

@@ -309,3 +309,28 @@ On the earlier runs 3 and 6 of the top the clock check failed at SS
 (derated skew 114.6 and 112.4 ps), with or without the ECO partition. The
 cause lay in the top's own tree and is mended in run 7 (run record Top
 Routing, section 7).
+
+8.3 Clean-clone runs
+--------------------
+
+The ECO's steps of ``make signoff SIGNOFF_FLAGS=--release`` ran on two clean
+clones (run record Top Sign-off, section 7). In the first, the ECO
+partition's sign-off passed and the ECO top's stopped with ``eco: FAIL no
+build/eco/design_top.json``: the step checked for its design description
+but did not build it, and only the working build had it. Commit dca7b6f
+makes it a prerequisite. In the release run, on the second clone, every
+ECO step passed under the release bars:
+
+.. code-block:: text
+
+   eco_count: PASS 718 instances, 1.74 % of the partition, limit under 2 %
+   SIGNOFF PASS epn_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   eco_same: build/eco/top/final.def equals .../build/top/final.def, 2212852 lines
+   SIGNOFF PASS epn_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+the equivalence tool proved the routed ECO netlist equal to the patched
+RTL, and the project checks gave the figures of section 8.2. The ECO
+partition's DEF and GDS and the ECO top's DEF and GDS equal the working
+build's byte for byte. The top's run counts one check more than in section
+8.1: ``record`` now applies, since ``runs/signoff.csv`` holds the row of
+``epn_top_eco`` that it compares, and passes.

@@ -252,13 +252,13 @@ SLVT share of cells, flat       not counted by cells      8.15%
 The ECO's sign-off runs are in the run record Partition Rounding ECO,
 sections 7 and 8.
 
-7. Clean-clone run under the release bars
-=========================================
+7. Clean-clone runs under the release bars
+==========================================
 
-``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of commit
-03ec6f4. Its ``runs/signoff.csv`` was brought up to commit 6cd5854 before
-the top's run, since the top's figures of run 7 had been recorded in the
-meantime; that commit changes no input of the flow. The frozen steps gave:
+A first ``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of
+commit 03ec6f4, whose ``runs/signoff.csv`` was brought up to commit 6cd5854
+before the top's run; that commit changes no input of the flow. Its
+frozen steps passed:
 
 .. code-block:: text
 
@@ -268,7 +268,100 @@ meantime; that commit changes no input of the flow. The frozen steps gave:
    signoff: signoff-top took 3628 s
    signoff: signoff-checks took 159 s
 
-The rebuilt partition and top DEFs and the partition GDS equal the working
-build's byte for byte, and every project check passed with the figures of
-section 6. The steps of the ECO and the hand-off were still running when
-this record was written, so their clean-clone results are not part of it.
+The run was stopped during the ECO partition's sign-off. Its ECO steps,
+taken up again in the same clone, gave SIGNOFF PASS ``epn_part_eco`` (30
+passed) and then stopped at the ECO top's sign-off:
+
+.. code-block:: text
+
+   eco: FAIL no build/eco/design_top.json
+
+Only the working build had written that design description. Commit
+dca7b6f makes it a prerequisite of ``eco-signoff-top``; with it the same
+clone's remaining steps passed (SIGNOFF PASS ``epn_top_eco``, 31 passed, and
+every ECO check and the hand-off checks).
+
+The release run is a second ``make signoff SIGNOFF_FLAGS=--release``, on a
+new clean clone made at commit 0dbb0ef with an empty build folder. Commit
+dca7b6f, which changes the Makefile's line above alone, was pulled into it
+while the frozen top's sign-off ran, before any ECO step began. The run
+ended with exit status 0 after 12,290 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS epn_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: signoff-part took 2572 s
+   SIGNOFF PASS epn_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: signoff-top took 3543 s
+   signoff: signoff-checks took 148 s
+   SIGNOFF PASS epn_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: eco-signoff took 2290 s
+   SIGNOFF PASS epn_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: eco-signoff-top took 3360 s
+   signoff: eco-signoff-checks took 142 s
+   handoff_check: build/handoff/frozen holds 32 of 32 views, 0 faults
+   handoff_check: build/handoff/eco holds 32 of 32 views, 0 faults
+   signoff: handoff took 227 s
+
+The release run's report of ``epn_top_eco``, check by check (times left
+out):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed
+
+Every project check passed, and each bad-input case of those checks
+failed as it must. The figures:
+
+==============================  ========================  ========================
+Figure                          Frozen                    ECO'd
+==============================  ========================  ========================
+Setup and hold, flat, func      +20.3 ps, +5.2 ps         +21.6 ps, +5.2 ps
+Setup and hold, flat, shift     +2,274.4 ps, +5.2 ps      +2,274.4 ps, +5.2 ps
+Insertion and skew at SS,       551.1 ps, 78.4 ps         551.2 ps, 78.5 ps
+derated
+Drop sum VDD / VSS              1.483% / 1.762%           1.483% / 1.762%
+SLVT share of cells, flat       8.15%                     8.29%
+Scan shift                      39 and 172 chains         39 and 172 chains
+All-gather                      2 cycles                  2 cycles
+Slot to symbol                  6 cycles (bench figure)   6 cycles
+ECO count, equivalence          --                        718 instances (1.74%),
+                                                          equivalent
+==============================  ========================  ========================
+
+The partition and top DEFs and GDS of both sets equal the working build's
+byte for byte, so the figures above and in the README are those of this
+run.
