@@ -1,7 +1,7 @@
 # ============================================================================
 # eco_hook.tcl : laypnr repair and checks of the partition ECO
 # ============================================================================
-# The ECO stage sources this file in place of route_hook.tcl, whose content
+# The ECO stages source this file in place of route_hook.tcl, whose content
 # stamps the frozen clock tree and route stages.
 
 # The same messages pass as at the frozen route stage (route_hook.tcl):
@@ -36,5 +36,6 @@ proc extract_for_timing {rules} {
 # ----------------------------------------------------------------------------
 switch -- $stage {
     eco     { check_run -allow $route_allow {placement power_grid routed route_violations antennas clocked timed setup hold limits} }
+    eco_metal { check_run -allow $route_allow {placement power_grid routed route_violations antennas clocked timed setup hold limits} }
     default { error "eco_hook: no checks for stage '$stage'" }
 }
