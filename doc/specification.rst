@@ -169,6 +169,63 @@ Mean        Value        mean_int
 -32768      -2048.0      -2048
 ==========  ===========  ========
 
+3.3.1 Mean rounding after the metal ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mean-rounding ECO is a metal-only change of ``epn_part`` made after
+release 1.0. It rounds a head mean half away from zero, where release 1.0
+rounds half up as given above. After the ECO the rounded mean is::
+
+    mean_int = (mean + 8) >> 4          when mean >= 0
+    mean_int = (mean + 7) >> 4          when mean < 0, arithmetic shift
+
+Only a negative mean that lies exactly half way between two integers (mean =
+16k + 8) changes, and it moves one step away from zero. Every other mean, the
+range of -2048 to 2048 and the 13 bits of mean_int stay as they are. The
+half-point and end values of both signs are listed below as the reference
+model computes them.
+
+==========  ===========  =======================  =======================
+Mean        Value        mean_int, release 1.0    mean_int after the ECO
+==========  ===========  =======================  =======================
+32767       +2047.9375   2048                     2048
+32760       +2047.5      2048                     2048
+32759       +2047.4375   2047                     2047
+40          +2.5         3                        3
+24          +1.5         2                        2
+8           +0.5         1                        1
+-7          -0.4375      0                        0
+-8          -0.5         0                        -1
+-9          -0.5625      -1                       -1
+-24         -1.5         -1                       -2
+-40         -2.5         -2                       -3
+-32759      -2047.4375   -2047                    -2047
+-32760      -2047.5      -2047                    -2048
+-32768      -2048.0      -2048                    -2048
+==========  ===========  =======================  =======================
+
+The ECO acts after the rounding ECO of section 3.2.1, which sets the head
+mean that is rounded here. A tie of the shift at -8.5, -24.5 or -40.5 becomes
+the mean -9, -25 or -41, which is not a tie of the mean rounding, so its
+mean_int of -1, -2 or -3 stays. A head mean that lies on a tie of the shift
+and then on a tie of the mean rounding is moved by both ECOs. The example
+below is p / 2^s = -7.5 (p = -15, s = 1).
+
+=================================  ============  ========
+Design                             Head mean     mean_int
+=================================  ============  ========
+Frozen design                      -7            0
+Release 1.0, rounding ECO          -8            0
+After both ECOs                    -8            -1
+=================================  ============  ========
+
+The mean-rounding ECO alone would leave this mean_int at 0, because -7 is not
+a tie. Note that mean_int is not visible at the pins. A changed mean_int
+changes the latent sum by one, which shows in the latent unless it
+saturates, as it always does near the ends of the range. A changed latent of an anchor also
+changes the context of the non-anchors next to it (section 3.1), so any
+output of those positions can differ from release 1.0.
+
 3.4 Scale to index
 ------------------
 

@@ -1,0 +1,15 @@
+--- a/rtl/part/epn_mean_round.v
++++ b/rtl/part/epn_mean_round.v
+@@ -7,8 +7,10 @@
+ );
+ 
+     // The sum is one bit wider than the mean because 32767 + 8 must not
+-    // wrap. Dropping the four fraction bits is the arithmetic shift.
+-    wire signed [16:0] biased = $signed({mean[15], mean}) + 17'sd8;
++    // wrap. Dropping the four fraction bits is the arithmetic shift. A
++    // negative mean takes a bias of 7, so that its tie rounds away from zero.
++    wire signed [16:0] bias   = mean[15] ? 17'sd7 : 17'sd8;
++    wire signed [16:0] biased = $signed({mean[15], mean}) + bias;
+ 
+     assign mean_int = biased[16:4];
+ 
