@@ -1785,6 +1785,136 @@ eco-signoff-checks:
 	exit $$status
 
 # ============================================================================
+# Layout analysis
+# ============================================================================
+# The rules read the layouts as they stand and never name them as
+# prerequisites, so that no analysis starts a layout step. A missing file
+# fails the script instead. The paths are variables, so that a later ECO can
+# be passed in on the command line.
+ANALYSIS_DIR    := build/analysis
+LAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+
+# ----------------------------------------------------------------------------
+# Layer XOR of two GDS files
+# ----------------------------------------------------------------------------
+# Flat tiles on 4 threads gave the same table as hierarchical regions on
+# frozen against release 1.0, in 61 to 73 s against 341 s.
+MASKS_DIR         := $(ANALYSIS_DIR)/masks
+MASKS_BAD_DIR     := $(ANALYSIS_DIR)/masks_bad
+MASKS_FROZEN_GDS   = $(PART_DIR)/final.gds
+MASKS_RELEASE_GDS  = $(ECO_PART_DIR)/final.gds
+MASKS_BEFORE_GDS  ?= $(MASKS_FROZEN_GDS)
+MASKS_AFTER_GDS   ?= $(MASKS_RELEASE_GDS)
+MASKS_MODE        ?= tiled
+
+# $(call masks_diff,BEFORE,AFTER,LOG,OPTIONS)
+masks_diff = $(LAYOUT_PYTHON) scripts/gds_layer_diff.py $(1) $(2) --mode $(MASKS_MODE) --threads 4 $(4) > $(3) 2>&1
+
+.PHONY: masks-diff masks-diff-bad
+
+masks-diff:
+	@mkdir -p $(MASKS_DIR)
+	@start=$$SECONDS; \
+	$(call masks_diff,$(MASKS_BEFORE_GDS),$(MASKS_AFTER_GDS),$(MASKS_DIR)/layers.log); status=$$?; \
+	    cat $(MASKS_DIR)/layers.log; echo "masks-diff: $$((SECONDS - start)) s, exit $$status"; exit $$status
+
+# The comparison must fail on a missing and a cut GDS, and on frozen
+# against release 1.0 under --base-must-match, since the first ECO added
+# cells.
+masks-diff-bad:
+	@rm -rf $(MASKS_BAD_DIR) && mkdir -p $(MASKS_BAD_DIR)
+	! $(call masks_diff,$(MASKS_BAD_DIR)/missing.gds,$(MASKS_RELEASE_GDS),$(MASKS_BAD_DIR)/missing.log)
+	grep -q "FAIL no GDS at $(MASKS_BAD_DIR)/missing.gds" $(MASKS_BAD_DIR)/missing.log
+	head -c 1000000 $(MASKS_FROZEN_GDS) > $(MASKS_BAD_DIR)/cut.gds
+	! $(call masks_diff,$(MASKS_BAD_DIR)/cut.gds,$(MASKS_RELEASE_GDS),$(MASKS_BAD_DIR)/cut.log)
+	grep -q "FAIL GDS $(MASKS_BAD_DIR)/cut.gds cannot be read" $(MASKS_BAD_DIR)/cut.log
+	! $(call masks_diff,$(MASKS_FROZEN_GDS),$(MASKS_RELEASE_GDS),$(MASKS_BAD_DIR)/base.log,--base-must-match)
+	grep -q "FAIL [0-9]* base layers differ: .*Active drawing (11/0)" $(MASKS_BAD_DIR)/base.log
+	@grep -h "FAIL" $(MASKS_BAD_DIR)/*.log
+	@echo "masks-diff-bad: the comparison failed on every bad input, as it must"
+
+# ----------------------------------------------------------------------------
+# Spare block distances
+# ----------------------------------------------------------------------------
+SPARE_DIR     := $(ANALYSIS_DIR)/spares
+SPARE_BAD_DIR := $(ANALYSIS_DIR)/spares_bad
+SPARE_DEF     ?= $(ECO_PART_DIR)/final.def
+SPARE_UNITS   ?= u_compute.u_layer_output.u_requant
+
+# $(call spare_distance,DEF,LOG)
+spare_distance = python3 scripts/spare_distance.py --def $(1) --unit $(SPARE_UNITS) > $(2) 2>&1
+
+.PHONY: spare-distance spare-distance-bad
+
+spare-distance:
+	@mkdir -p $(SPARE_DIR)
+	@start=$$SECONDS; \
+	$(call spare_distance,$(SPARE_DEF),$(SPARE_DIR)/distance.log); status=$$?; \
+	    cat $(SPARE_DIR)/distance.log; echo "spare-distance: $$((SECONDS - start)) s, exit $$status"; exit $$status
+
+# The report must fail on a missing DEF, on one without spare cells and on
+# one with a cell that no LEF sizes.
+spare-distance-bad:
+	@rm -rf $(SPARE_BAD_DIR) && mkdir -p $(SPARE_BAD_DIR)
+	! $(call spare_distance,$(SPARE_BAD_DIR)/missing.def,$(SPARE_BAD_DIR)/missing.log)
+	grep -q "FAIL no DEF at $(SPARE_BAD_DIR)/missing.def" $(SPARE_BAD_DIR)/missing.log
+	sed 's/^\( *- \)spare_/\1extra_/' $(SPARE_DEF) > $(SPARE_BAD_DIR)/no_spares.def
+	! $(call spare_distance,$(SPARE_BAD_DIR)/no_spares.def,$(SPARE_BAD_DIR)/no_spares.log)
+	grep -q "FAIL no spare_\* instance in" $(SPARE_BAD_DIR)/no_spares.log
+	sed '0,/ SDFHx1_ASAP7_75t_R /s// SDFHx1_ASAP7_75t_XL /' $(SPARE_DEF) > $(SPARE_BAD_DIR)/unknown_cell.def
+	! $(call spare_distance,$(SPARE_BAD_DIR)/unknown_cell.def,$(SPARE_BAD_DIR)/unknown_cell.log)
+	grep -q "FAIL no LEF size for SDFHx1_ASAP7_75t_XL" $(SPARE_BAD_DIR)/unknown_cell.log
+	@grep -h "FAIL" $(SPARE_BAD_DIR)/*.log
+	@echo "spare-distance-bad: the report failed on every bad input, as it must"
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair cells
+# ----------------------------------------------------------------------------
+# The frozen set is checked against the count line of its clock tree log.
+# An ECO set is counted against the frozen DEF that it started from.
+CENSUS_DIR            := $(ANALYSIS_DIR)/repairs
+CENSUS_BAD_DIR        := $(ANALYSIS_DIR)/repairs_bad
+CENSUS_FROZEN_NETLIST ?= $(PART_DIR)/final.v
+CENSUS_FROZEN_DEF     ?= $(PART_DIR)/final.def
+CENSUS_PLACED_DEF     ?= $(PART_DIR)/2_place.def
+CENSUS_CTS_DEF        ?= $(PART_DIR)/3_cts.def
+CENSUS_CTS_LOG        ?= $(PART_DIR)/3_cts.log
+CENSUS_ECO_NETLIST    ?= $(ECO_PART_DIR)/final.v
+CENSUS_ECO_DEF        ?= $(ECO_PART_DIR)/final.def
+CENSUS_ECO_START_DEF  ?= $(PART_DIR)/final.def
+
+# $(call repair_census,NETLIST,DEF,LOG,OPTIONS)
+repair_census = python3 scripts/repair_census.py --netlist $(1) --def $(2) $(4) > $(3) 2>&1
+census_stages = --placed-def $(1) --cts-def $(2) --cts-log $(CENSUS_CTS_LOG)
+
+.PHONY: repair-census repair-census-bad
+
+repair-census:
+	@mkdir -p $(CENSUS_DIR)
+	@start=$$SECONDS; status=0; \
+	$(call repair_census,$(CENSUS_FROZEN_NETLIST),$(CENSUS_FROZEN_DEF),$(CENSUS_DIR)/frozen.log,\
+	    $(call census_stages,$(CENSUS_PLACED_DEF),$(CENSUS_CTS_DEF))) || status=1; \
+	$(call repair_census,$(CENSUS_ECO_NETLIST),$(CENSUS_ECO_DEF),$(CENSUS_DIR)/eco.log,\
+	    --frozen-def $(CENSUS_ECO_START_DEF)) || status=1; \
+	    cat $(CENSUS_DIR)/frozen.log $(CENSUS_DIR)/eco.log; \
+	    echo "repair-census: $$((SECONDS - start)) s, exit $$status"; exit $$status
+
+# The census must fail on a missing netlist, on a netlist read with the DEF
+# of another layout, and on the placed DEF given as the clock tree's, whose
+# counts then disagree with the log.
+repair-census-bad:
+	@rm -rf $(CENSUS_BAD_DIR) && mkdir -p $(CENSUS_BAD_DIR)
+	! $(call repair_census,$(CENSUS_BAD_DIR)/missing.v,$(CENSUS_FROZEN_DEF),$(CENSUS_BAD_DIR)/missing.log)
+	grep -q "FAIL no netlist at $(CENSUS_BAD_DIR)/missing.v" $(CENSUS_BAD_DIR)/missing.log
+	! $(call repair_census,$(CENSUS_FROZEN_NETLIST),$(CENSUS_ECO_DEF),$(CENSUS_BAD_DIR)/mixed.log)
+	grep -q "FAIL netlist and DEF differ" $(CENSUS_BAD_DIR)/mixed.log
+	! $(call repair_census,$(CENSUS_FROZEN_NETLIST),$(CENSUS_FROZEN_DEF),$(CENSUS_BAD_DIR)/stages.log,\
+	    $(call census_stages,$(CENSUS_PLACED_DEF),$(CENSUS_PLACED_DEF)))
+	grep -q "FAIL the DEFs give 0 and 0" $(CENSUS_BAD_DIR)/stages.log
+	@grep -h "FAIL" $(CENSUS_BAD_DIR)/*.log
+	@echo "repair-census-bad: the census failed on every bad input, as it must"
+
+# ============================================================================
 # Metal-only ECO of the partition
 # ============================================================================
 # The mean rounding change is laid into the routed partition of release 1.0
@@ -1983,7 +2113,8 @@ eco2-signoff-checks:
 	@ln -sfn $(abspath $(ECO2_SIGNOFF_PART)) $(ECO2_SIGNOFF_LINK)/epn_part
 	@ln -sfn $(abspath $(ECO2_SIGNOFF_TOP)) $(ECO2_SIGNOFF_LINK)/epn_top
 	@status=0; \
-	for check in eco2-top-same eco2-masks eco2-patch-bad masks-diff-bad eco2-bench-frozen eco2-bench-frozen-bad; do \
+	for check in eco2-top-same eco2-masks eco2-patch-bad masks-diff-bad eco2-bench-frozen eco2-bench-frozen-bad \
+	        spare-distance spare-distance-bad repair-census repair-census-bad; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -o $(abspath $(ECO2_TOP_DIR))/final.odb top-check-routed $(ECO2_LAYOUT_DIRS) \
