@@ -2131,3 +2131,36 @@ eco2-signoff-checks:
 	    SIM_DIR=$(abspath $(ECO2_CHECK_DIR))/xcheck || status=1; \
 	$(MAKE) --no-print-directory eco-slot-latency ECO_SRC=$(ECO2_SRC) ECO_SLOT_DIR=$(ECO2_CHECK_DIR)/slot || status=1; \
 	exit $$status
+
+# ============================================================================
+# RTL freeze
+# ============================================================================
+# The RTL is frozen at commit e56cdb5 (Coppermine-EPN Specification, section
+# 13.5), and every later change to the function is an ECO patch in eco/.
+# The check needs the checkout's history, so it runs by hand and not in
+# continuous integration.
+RTL_FREEZE     := e56cdb5
+RTL_FREEZE_DIR := build/rtl_freeze
+
+# $(call rtl_freeze,COMMIT,LOG)
+rtl_freeze = ( git cat-file -e $(1)^{commit} 2>/dev/null || { echo "rtl_freeze: FAIL no commit $(1) in this checkout"; exit 1; }; \
+    changes=$$(git log --format=%h $(1)..HEAD -- rtl); \
+    [ -z "$$changes" ] || { echo "rtl_freeze: FAIL rtl/ changed after $(1) in $$(echo $$changes | wc -w) commits:" $$changes; exit 1; }; \
+    echo "rtl_freeze: no commit after $(1) changes rtl/, $$(git rev-list --count $(1)..HEAD) commits checked" ) > $(2) 2>&1
+
+.PHONY: rtl-freeze rtl-freeze-bad
+
+rtl-freeze:
+	@mkdir -p $(RTL_FREEZE_DIR)
+	@$(call rtl_freeze,$(RTL_FREEZE),$(RTL_FREEZE_DIR)/freeze.log); status=$$?; cat $(RTL_FREEZE_DIR)/freeze.log; exit $$status
+
+# It must fail on an unknown commit and on the commit before the freeze,
+# whose successor is the last RTL change.
+rtl-freeze-bad:
+	@rm -rf $(RTL_FREEZE_DIR)/bad && mkdir -p $(RTL_FREEZE_DIR)/bad
+	! $(call rtl_freeze,0000000,$(RTL_FREEZE_DIR)/bad/unknown.log)
+	grep -q "FAIL no commit 0000000" $(RTL_FREEZE_DIR)/bad/unknown.log
+	! $(call rtl_freeze,$(RTL_FREEZE)~1,$(RTL_FREEZE_DIR)/bad/before.log)
+	grep -q "FAIL rtl/ changed after $(RTL_FREEZE)~1 in 1 commits: " $(RTL_FREEZE_DIR)/bad/before.log
+	@grep -h "FAIL" $(RTL_FREEZE_DIR)/bad/*.log
+	@echo "rtl-freeze-bad: the check failed on both bad inputs, as it must"

@@ -13,7 +13,8 @@ The views below are written by ``make handoff`` from what the sign-off runs of
 each level judged: their GDS, their export of the judged DEF and netlist, their
 extraction and the partition views that the top was signed off with. Each set
 of views has a folder of its own under ``build/handoff``: ``frozen`` holds the
-signed-off layout and ``eco`` the layout with the ECO of section 9. The
+signed-off layout, ``eco`` the layout with the ECO of section 9 (release 1.0)
+and ``eco2`` the layout with the metal-only ECO of section 10 (release 1.1). The
 corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 The files of one set are listed below. MODE stands for ``func`` or ``shift``
@@ -40,9 +41,10 @@ File                                Content
 
 ASAP7 has one set of RC rules, so the three SPEF files of a level are equal.
 The top's own abstract and timing model are not written. ``MANIFEST.tsv`` in
-each folder gives the size, SHA-256 and source of every view, and
-``build/handoff/differences.tsv`` lists the views that differ between the two
-sets. ``make handoff-check``, which ``make signoff`` runs, fails unless every
+each folder gives the size, SHA-256 and source of every view.
+``build/handoff/differences.tsv`` lists the views that differ between the
+frozen and the ``eco`` set, and ``differences_eco2.tsv`` those that differ
+between the ``eco`` and the ``eco2`` set. ``make handoff-check``, which ``make signoff`` runs, fails unless every
 file above is in each set, reads as its kind, matches the manifest and comes
 from the files that the set's sign-off runs judged. The SRAM arcs of the
 Liberty views and the SRAM figures of the reports rest on the kit's abstract
@@ -281,3 +283,62 @@ the view of the same name in the ``eco`` set, never mixing the sets, and reads
 ``differences.tsv`` for the views that changed. ``make handoff`` writes the
 ``eco`` set only once the ECO's layouts, partition views and sign-off runs
 exist, and until then lists the missing inputs and fails.
+
+
+10 Release 1.1
+==============
+
+Release 1.1 is release 1.0 with a second change laid into the partition in
+metal alone: a negative head mean rounds half away from zero
+(Coppermine-EPN Specification, section 3.3.1). The partition's base layers,
+the top's own layout and every pin are those of release 1.0. Its views are
+the ``eco2`` set of ``make handoff``, written from the sign-off runs of
+``signoff/epn_part_eco2.toml`` and ``signoff/epn_top_eco2.toml``, with the
+files of section 1. To take release 1.1, the SoC replaces every view of
+release 1.0 (the ``eco`` set) by the view of the same name in the ``eco2``
+set, never mixing the sets. ``build/handoff/differences_eco2.tsv`` lists
+each view as the same as in release 1.0 or differing.
+
+The partition's masks that change are M2, M3, M4 and M5 and the vias V1 to
+V4. Every base layer, M1 and the pin shapes equal those of release 1.0
+(``make eco2-masks``, run record Partition Metal-only ECO, section 4). In
+the top's GDS the same layers change inside the four partition copies, and
+the top's own shapes do not change.
+
+The ID register (Coppermine-EPN Interface Specification, section 3) reads
+0x4550_4E01 in release 1.0 and in release 1.1. It has no metal-programmable
+bits, so software cannot tell the two releases apart by reading it. Where
+software must know, the SoC's own revision register has to say so, or a
+test can decode a position whose head mean is a negative tie.
+
+The spare cells of the partition are the only means of a metal-only change.
+After release 1.1, 189 of the 200 remain: 39 NAND2x1, 36 NOR2x1, 35 INVx1,
+39 AO22x1 and 40 DFFHQNx1, all in the two channels beside the SRAMs under
+the requantization unit (145 cells at x = 34.5 to 36.4 um and 73 at
+x = 74.1 to 75.7 um in the partition's frame, with two on their own). The
+spine has none. A metal-only fix far from these channels, any fix in the
+spine, or a new revision in the ID register therefore needs new base
+layers. The distances from the spares to the partition's units, measured
+on the layout of release 1.0 (``make spare-distance``), are listed below.
+Each unit is taken as its named registers, clock gates and SRAMs, since
+the layout keeps no hierarchy for the other cells.
+
+=============================================  =====  ================  ==================
+Unit                                           Cells  Nearest spare     Unit centre to the
+                                                      to the unit (um)  spare block (um)
+=============================================  =====  ================  ==================
+``u_compute.u_layer_output.u_requant``         315    0.3               0.0
+``u_compute.u_layer_output``                   818    0.3               7.3
+``u_compute.u_issue``                          217    1.4               15.4
+``u_compute.u_latent_buffer``                  528    2.7               2.9
+``u_compute.u_weight_memory``                  7      2.4               0.9
+``u_lookup``                                   2968   1.2               45.8
+``u_compute.u_offset_table``                   521    4.5               11.1
+``u_compute.u_param_fetch``                    630    11.8              4.3
+``u_compute.u_mac_array``                      975    22.6              27.4
+``u_compute.u_sequencer``                      185    37.4              35.8
+``u_reg_target``                               369    38.5              117.7
+``u_compute.u_gather_buffer``                  1544   51.4              125.1
+``u_compute.u_hyp_buffer``                     1033   53.1              64.2
+CDF SRAMs ``u_lookup.u_symbol.u_cdf0`` to 3    4      38.0 to 115.4     54.7 to 153.5
+=============================================  =====  ================  ==================

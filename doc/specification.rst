@@ -145,7 +145,8 @@ p / 2^s    Frozen (r)    After the ECO (r)
 -2.5       -2            -3
 =========  ============  =================
 
-The mean rounding of section 3.3 is not part of the ECO. A tie of a head mean
+The mean rounding of section 3.3 is not part of this ECO (the later
+metal-only ECO of section 3.3.1 changes it). A tie of a head mean
 at -0.5 to -2.5 therefore changes the mean by one step of 1/16 and leaves
 mean_int as it was, while a tie at -8.5, -24.5 or -40.5 moves mean_int from 0,
 -1 and -2 to -1, -2 and -3. Negative results of the context, hidden and scale
@@ -222,9 +223,10 @@ After both ECOs                    -8            -1
 The mean-rounding ECO alone would leave this mean_int at 0, because -7 is not
 a tie. Note that mean_int is not visible at the pins. A changed mean_int
 changes the latent sum by one, which shows in the latent unless it
-saturates, as it always does near the ends of the range. A changed latent of an anchor also
-changes the context of the non-anchors next to it (section 3.1), so any
-output of those positions can differ from release 1.0.
+saturates, as it always does near the ends of the range. A changed latent
+of an anchor also changes the context of the non-anchors next to it
+(section 3.1), so any output of those positions can differ from release
+1.0.
 
 3.4 Scale to index
 ------------------

@@ -19,25 +19,48 @@ their range. After the tree the SDC is read again with the tree built, so
 the port budgets count from the registers' mean arrival, and setup and hold
 are repaired.
 
-The results of ``make part-cts`` on the current netlist are listed below.
+The first record of this section gave the figures of ``make part-cts`` on
+an earlier netlist and tree: insertion of 313.0 to 339.4 ps, 841 clock
+buffers and 5,915 repair cells, of them 5,934 hold buffers at 1,930
+endpoints. They are kept in the first column below. The second column gives
+the released build: the clock tree stage of the clean build
+(``build/part/3_cts.log``) and the repair census of its routed partition
+(``make repair-census``, ``scripts/repair_census.py``), which counts cells
+by their instance names and agrees with the stage's own count line.
 
-============================================  =================
-Figure                                        Value
-============================================  =================
-Insertion at SS, nominal                      313.0 to 339.4 ps
-Skew at SS, nominal                           26.4 ps
-Register arrival at SS (mean of early/late)   305.0 to 331.8 ps
-SRAM clock pins against the register mean  -  8.2 to +2.6 ps
-Setup at SS, WNS / TNS                        +2.6 / 0.0 ps
-Hold at FF, WNS / TNS                         +6.5 / 0.0 ps
-Clock buffers added                           841
-Cells added by repair                         5,915
-Design area (SRAMs included)                  18,945 um2 (73%)
-============================================  =================
+============================================  =================  =================
+Figure                                        First record       Released build
+============================================  =================  =================
+Insertion at SS, nominal                      313.0 to 339.4 ps  273.8 to 289.9 ps
+Register arrival spread at SS                 26.4 ps            16.1 ps
+SRAM clock pins against the register mean     -8.2 to +2.6 ps    -1.6 to +5.5 ps
+Setup at SS, WNS / TNS                        +2.6 / 0.0 ps      +43.1 / 0.0 ps
+Hold at FF, WNS / TNS                         +6.5 / 0.0 ps      +6.2 / 0.0 ps
+Clock tree cells added                        841                562
+Cells added by repair at the tree stage       5,915              3,457
+Hold buffers at the tree stage                5,934              3,465
+Repair cells in the routed partition          not counted        9,072
+Repair cells on scan-only paths               not counted        1,761
+============================================  =================  =================
 
-Nearly all repair cells are hold buffers (5,934 inserted, 1,930 endpoints).
-Most sit on scan paths from one flop's QN to the next flop's SI, which
-have no logic between them.
+The clock tree stage prints ``cts: 562 cells added by the tree, 3457 by
+repair``. Its 3,457 repair cells are 3,465 hold buffers and 93 rebuilt
+logic cells, less 101 cells that the repair removed. The route stage then
+adds 1,345 hold buffers, 903 setup buffers, 53 slew buffers and 113 rebuilt
+cells, and removes 351. With the repair cells of placement, the routed
+frozen partition holds 562 tree cells and 9,072 repair cells, 4,807 of them
+hold buffers. The partition of release 1.0 holds 9,126, since the rounding
+ECO repaired its new cone with 23 setup buffers and 31 rebuilt cells. The
+metal-only ECO of release 1.1 adds none.
+
+A repair cell lies on a scan-only path when every load behind it is the
+scan input of a scan flop and its source is a flop output or a ``scan_in``
+port with no logic between, so that it carries data only while ``scan_en``
+is high. 1,620 repair cells (1,596 hold, 17 setup and 7 slew buffers) sit
+on such paths from a flop's QN to the SI pin of 1,488 of the 10,787 scan
+flops, and 141 more (138 hold, 3 setup) lie behind the 39 ``scan_in``
+ports, 1,761 in all. The longest such chain has 6 cells. The other 3,073
+hold buffers sit on functional paths.
 
 The insertion misses the 250 ps partition budget (Coppermine-EPN
 Specification, section 9) by about 80 ps. The tree runs 8 levels down to
