@@ -30,6 +30,21 @@ epn_part_eco,setup_slack_ns,0.04001
 epn_part_eco,synth_cells,30737
 epn_part_eco,timed_endpoints,47248
 epn_part_eco,wire_length_um,500374
+epn_part_eco2,bench_anchor_cycles,512
+epn_part_eco2,bench_nonanchor_cycles,800
+epn_part_eco2,bench_slot_latency_cycles,6
+epn_part_eco2,cell_area_um2,7106.31
+epn_part_eco2,core_area_um2,26585.8
+epn_part_eco2,die_area_um2,26829
+epn_part_eco2,eco_metal_cells_changed,0
+epn_part_eco2,excepted_endpoints,0
+epn_part_eco2,exceptions,4
+epn_part_eco2,hold_slack_ns,0.005253
+epn_part_eco2,period_ns,0.943
+epn_part_eco2,power_mw,54.3394
+epn_part_eco2,setup_slack_ns,0.04001
+epn_part_eco2,synth_cells,30640
+epn_part_eco2,wire_length_um,500506
 epn_top,bench_anchor_cycles,512
 epn_top,bench_nonanchor_cycles,800
 epn_top,bench_slot_latency_cycles,6
