@@ -1939,7 +1939,7 @@ eco2_patch = python3 scripts/eco_metal.py --netlist $(1) --def $(ECO2_START_DEF)
     --new $(ECO2_SYN_DIR)/epn_part/synth.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_FUNCTIONS)) \
     --registers '$(2)' --forms $(ECO2_FORMS) --form $(3) --out $(4)
 
-.PHONY: eco2-synth eco2-part eco2-gds eco2-equivalence eco2-patch-bad eco2-masks eco2-signoff
+.PHONY: eco2-synth eco2-part eco2-gds eco2-equivalence eco2-patch-bad eco2-masks eco2-image eco2-signoff
 
 eco2-synth:       $(ECO2_SYN_DIR)/epn_part/synth.v
 eco2-part:        $(ECO2_PART_DIR)/final.odb
@@ -2004,6 +2004,14 @@ $(ECO2_PART_DIR)/equivalence/verdict.txt: $(ECO2_SRC)/.patched \
 $(ECO2_PART_DIR)/masks.log: $(call stamp,$(ECO2_PART_DIR)/final.gds $(ECO2_START_GDS) scripts/gds_layer_diff.py)
 	@$(call masks_diff,$(ECO2_START_GDS),$(ECO2_PART_DIR)/final.gds,$@.tmp,--base-must-match); status=$$?; \
 	    cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@
+
+# Picture of the spares, the cut cells and the new nets.
+eco2-image: doc/images/epn_part_eco2_patch.png
+
+doc/images/epn_part_eco2_patch.png: $(call stamp,$(ECO2_PART_DIR)/final.odb scripts/eco_metal_image.tcl)
+	DEF=$(ECO2_PART_DIR)/final.def PATCH=$(ECO2_PART_DIR)/patch.tcl IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit scripts/eco_metal_image.tcl > $(ECO2_PART_DIR)/image.log 2>&1 \
+	    || { tail -20 $(ECO2_PART_DIR)/image.log; exit 1; }
 
 # The whole sign-off of the metal-only database, against release 1.0.
 eco2-signoff: $(ECO2_PART_DIR)/final.gds $(ECO2_PART_DIR)/equivalence/verdict.txt $(ECO2_PART_DIR)/masks.log \
