@@ -44,6 +44,7 @@ epn_part_eco2,period_ns,0.943
 epn_part_eco2,power_mw,54.3394
 epn_part_eco2,setup_slack_ns,0.04001
 epn_part_eco2,synth_cells,30640
+epn_part_eco2,timed_endpoints,47248
 epn_part_eco2,wire_length_um,500506
 epn_top,bench_anchor_cycles,512
 epn_top,bench_nonanchor_cycles,800
