@@ -79,3 +79,20 @@ epn_top_eco,setup_slack_ns,0.029708
 epn_top_eco,synth_cells,11225
 epn_top_eco,timed_endpoints,25232
 epn_top_eco,wire_length_um,837145
+epn_top_eco2,bench_anchor_cycles,512
+epn_top_eco2,bench_nonanchor_cycles,800
+epn_top_eco2,bench_slot_latency_cycles,6
+epn_top_eco2,cell_area_um2,3764.63
+epn_top_eco2,core_area_um2,145354
+epn_top_eco2,die_area_um2,146128
+epn_top_eco2,eco_top_cells_changed,0
+epn_top_eco2,excepted_endpoints,400
+epn_top_eco2,exceptions,11
+epn_top_eco2,hold_slack_ns,0.008249
+epn_top_eco2,max_delays_ns,14.886
+epn_top_eco2,period_ns,0.943
+epn_top_eco2,power_mw,224.763
+epn_top_eco2,setup_slack_ns,0.029708
+epn_top_eco2,synth_cells,11225
+epn_top_eco2,timed_endpoints,25232
+epn_top_eco2,wire_length_um,837145
