@@ -1170,9 +1170,10 @@ signoff-checks:
 # The layouts come first, one after the other, because each ECO starts
 # from the routed database before it: the frozen design, release 1.0 and
 # the metal-only ECO. The sign-off runs then go side by side where they
-# are independent, the three partitions first and then the three tops,
-# which read their partition's report. Each run keeps SIGNOFF_JOBS
-# threads. The project's checks and the hand-off views follow. Every
+# are independent, the three partitions first and then the tops, which read
+# their partition's report. Each run keeps SIGNOFF_JOBS threads. Two tops
+# run at a time, because each holds up to 14 GB, and three side by side
+# ran a 47 GB machine out of memory. The project's checks and the hand-off views follow. Every
 # step runs even when an earlier one failed, and the target fails if any
 # did. SIGNOFF_FLAGS passes options to every sign-off run, for example
 # --release.
@@ -1181,7 +1182,7 @@ SIGNOFF_LAYOUTS   := part-gds top-gds top-tree-views eco-src eco-gds eco-equival
                      eco2-src eco2-gds eco2-equivalence eco2-masks eco2-top-gds eco2-top-views
 SIGNOFF_PARTS     := signoff-part eco-signoff eco2-signoff
 SIGNOFF_TOPS      := signoff-top eco-signoff-top eco2-signoff-top
-SIGNOFF_TOP_RUNS  ?= 3
+SIGNOFF_TOP_RUNS  ?= 2
 SIGNOFF_FOLLOWING := signoff-checks eco-signoff-checks eco2-signoff-checks handoff handoff-check handoff-check-bad
 SIGNOFF_STEP_DIR  := $(SIGNOFF_OUT)/steps
 
