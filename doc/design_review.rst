@@ -14,8 +14,9 @@ Interface Specification.
 
 The table below lists the findings of the first review as rows 1.1 to 1.12,
 the cases of the second review as rows 2.1 to 2.5 and the findings of a
-review of the signed-off layouts as rows 3.1 to 3.7, with the test or run
-that covers each. A status of passes names the commit at which every covering run
+review of the signed-off layouts as rows 3.1 to 3.7 and the findings of a
+review of release 1.0 as rows 4.1 to 4.3, with the test or run that covers
+each. A status of passes names the commit at which every covering run
 passed.
 
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
@@ -180,4 +181,28 @@ passed.
 |      |                                          |          | that the ECO top's sign-off step lacked  |                                  |                          |
 |      |                                          |          | its design description as a              |                                  |                          |
 |      |                                          |          | prerequisite; that is added.             |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 4.1  | The README no longer states the RTL      | low      | The README status states the freeze at   | make rtl-freeze, rtl-freeze-bad  | passes (commit 2e83047): |
+|      | freeze. Its status names neither the     |          | commit e56cdb5 and its rule              |                                  | no commit after e56cdb5  |
+|      | freeze commit nor the rule for later     |          | (Coppermine-EPN Specification, section   |                                  | changes rtl/             |
+|      | changes, so a reader cannot tell that    |          | 13.5), and that every later change to    |                                  |                          |
+|      | both ECOs came as patches and left the   |          | the function came as an ECO patch in     |                                  |                          |
+|      | frozen RTL as it was.                    |          | eco/, applied to a copy of the sources.  |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 4.2  | All 200 spare cells sit beside the       | medium   | None in this release, whose base layers  | make spare-distance,             | open by design: no base  |
+|      | requantization unit and the spine has    |          | are fixed. The integration notes         | spare-distance-bad, eco2-masks   | layer changes in 1.1;    |
+|      | none, and the ID register has no         |          | (section 10) and the release notes say   |                                  | nearest spare 0.3 to     |
+|      | metal-programmable bits. A metal-only    |          | that ID cannot tell 1.1 from 1.0, and    |                                  | 53.1 um from the units,  |
+|      | fix elsewhere in the partition, any fix  |          | give the 189 spares left and their       |                                  | 115.4 um from the        |
+|      | in the spine, or a new ID revision needs |          | distance to each unit, measured on the   |                                  | farthest CDF SRAM        |
+|      | new base layers, and software cannot     |          | layout.                                  |                                  |                          |
+|      | tell release 1.1 from 1.0 by reading ID. |          |                                          |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 4.3  | The Partition Clock Tree and Routing     | low      | That section gives the released build's  | make repair-census,              | passes (commit 2e83047): |
+|      | record, section 1, reports 841 tree      |          | figures beside the old ones, from the    | repair-census-bad, clock tree    | 562 tree and 3,457       |
+|      | buffers and 5,934 hold buffers, mostly   |          | clock tree stage and a repair census of  | stage log                        | repair cells at the tree |
+|      | on scan paths from QN to SI, while a     |          | the routed partition: 9,072 repair cells |                                  | stage, 1,761 repair      |
+|      | clean build of release 1.0 prints 562    |          | in the frozen partition and 9,126 in     |                                  | cells on scan-only paths |
+|      | tree cells and 3,457 repair cells.       |          | release 1.0, 1,761 of them on paths used |                                  |                          |
+|      |                                          |          | only in scan shift.                      |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+

@@ -2,7 +2,52 @@
 Coppermine-EPN Release Notes
 ==============================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 holds release 1.0 with one more change, laid into the partition
+in metal alone: a negative head mean now rounds half away from zero, as the
+reference decoder does (Coppermine-EPN Specification, section 3.3.1). The
+design to build into the SoC is that of release 1.1, whose views are the
+``eco2`` set of ``make handoff`` (Coppermine-EPN Integration Notes, section
+10). It is released from commit 2e83047: one ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean clone rebuilt every level of
+the frozen design, release 1.0 and release 1.1 and gave SIGNOFF PASS at
+all six configurations under the sign-off command's release bars, with
+every project check passing. The run of release 1.0's top was killed by the
+kernel for lack of memory and was run again in the same clone (run record
+Partition Metal-only ECO, section 10).
+
+The change and its effects are listed below.
+
+======================================  ==================================================
+Change                                  Effect
+======================================  ==================================================
+Head means round half away from zero    patch in ``eco/``, wired from four placed spare
+(metal-only ECO)                        cells; no cell added, removed, moved or resized;
+                                        proved equal to the RTL with both patch sets
+Masks                                   M2, M3, M4, M5 and V1, V2, V3, V4 of the
+                                        partition change; every base layer, M1 and the
+                                        pins are those of release 1.0
+Top                                     reassembled on the new partition views without a
+                                        change of its own; its DEF equals release 1.0's
+Sign-off runs                           the three partitions side by side, then the tops
+                                        two at a time, in ``make signoff``, which also
+                                        signs off release 1.1 (``epn_part_eco2``,
+                                        ``epn_top_eco2``)
+Review findings 4.1 to 4.3              RTL freeze stated in the README, spare reach and
+                                        ID limits stated, clock tree and repair figures
+                                        of the released build recorded
+======================================  ==================================================
+
+Software cannot tell release 1.1 from release 1.0 by reading the ID
+register, which reads 0x4550_4E01 in both and has no metal-programmable
+bits. The SoC's own revision register must carry the difference where
+software needs it. 189 spare cells remain, all beside the requantization
+unit, and the spine has none, so a later fix outside that area, or in the
+spine, needs new base layers.
+
+2 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of Coppermine-EPN to chip integration. It
@@ -36,7 +81,7 @@ ECO top sign-off step                   builds its design description first, whi
                                         clean build lacked
 ======================================  ==================================================
 
-2 Known limits
+3 Known limits
 ==============
 
 The SRAMs are the kit's abstract macros with a typical view only, so every
@@ -45,3 +90,10 @@ figure through them (SRAM timing with a 10% derate, power with 2.0 and
 partition's GDS holds the SRAMs as empty cells. Mutant 5 of the partition's
 draw survives, and the Coppermine-EPN Specification, section 4.3, shows that
 no legal sequence can observe it.
+The top's draw of release 1.1 leaves two survivors, the reset value of the
+register file's row count and the reset of the compute side's start pin
+register. By reading the RTL neither can be seen at the ports, but neither
+was simulated with a probe or proved (run record Mutants, section 7).
+Software cannot tell release 1.1 from 1.0 by reading ID, and a later
+metal-only fix is possible only near the spare cells beside the
+requantization unit.

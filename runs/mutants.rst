@@ -154,3 +154,30 @@ whole partition run that follows repeats it.
 The mutant check was not run again for mutant 5, because the run lists did
 not change and it would repeat the draw of section 4. The probe watched
 partition 0 alone.
+
+7. Release 1.1 draw
+===================
+
+The sign-off configurations of release 1.1 draw their mutants over the RTL
+with both patch sets, so the draw differs from that of the frozen design.
+The partition's run drew the same changes as the partition draw of section
+4, with the offset table's mutant as number 6, caught 26 of 30 and 17 of 20
+and left the same survivors. The top's run caught 28 of 30 and 20 of 20,
+each above its bar, and left the two survivors listed below.
+
+=======  ============================================  ============================================
+Mutant   Change                                        Finding
+=======  ============================================  ============================================
+top 21   bit 10 of the reset value of ``rows_left``    ``rows_left`` is read only while ``busy``,
+         in the register file inverted                 and ``busy`` is set only by START, which
+                                                       loads ``rows_left`` from HEIGHT on the same
+                                                       edge, so the reset value is never read
+top 23   the synchronous reset of the compute side's   the mutant of section 3: its input is 0
+         ``start`` pin register stuck inactive         through every reset of legal length
+=======  ============================================  ============================================
+
+Both were found by reading the RTL, and neither was simulated with a probe
+or proved. No port-level test can tell either from the design if the
+reasoning holds, so no run was added for them, and they stay listed as
+survivors.
+
