@@ -297,7 +297,15 @@ the ``eco2`` set of ``make handoff``, written from the sign-off runs of
 files of section 1. To take release 1.1, the SoC replaces every view of
 release 1.0 (the ``eco`` set) by the view of the same name in the ``eco2``
 set, never mixing the sets. ``build/handoff/differences_eco2.tsv`` lists
-each view as the same as in release 1.0 or differing.
+each view as the same as in release 1.0 or differing. In the release run
+12 of the 32 views equal those of release 1.0 byte for byte: the
+partition's LEF, the top's netlist, the top's six plain SDC files and the
+four budget files. Both pin order files and the three top SPEF files differ
+only in their header line (the source DEF and the extraction date), so the
+pin order and the top's parasitics are those of release 1.0. The
+partition's GDS, netlist, Liberty, SPEF and plain SDC differ, the plain SDC
+by at most 0.006 ps in its port delays, which follow the mean clock
+arrival, and the top's GDS differs inside the partition copies.
 
 The partition's masks that change are M2, M3, M4 and M5 and the vias V1 to
 V4. Every base layer, M1 and the pin shapes equal those of release 1.0

@@ -128,6 +128,14 @@ three tie nets that the spares left (``spare_low_0``, ``spare_low_7``,
 ``spare_low_12``). The router ended with no violation, and the stage found
 no cell added, removed, moved or changed.
 
+.. image:: ../doc/images/epn_part_eco2_patch.png
+   :width: 300
+
+The picture (``make eco2-image``) shows the new nets from the spares in the
+west channel at x = 35.6 um, down the channel and along the south edge of
+the SRAMs to the NAND2 at (55.1, 40.0) um and the cut cells at (64.6,
+30.2) um. The requantizer's output registers lie at the top.
+
 ``scripts/gds_layer_diff.py`` XORs the partition's GDS against that of
 release 1.0 layer by layer (``make eco2-masks``, which fails if a base
 layer differs). The masks that change are M2, M3, M4 and M5 and the vias
@@ -214,3 +222,155 @@ last inverter, so that it could take the one spare within 20 um of the cut
 cells. The forms of rounds 1 and 2 stay in the forms file. A fourth form,
 ``old_carry``, rebuilds the carry of release 1.0 and serves
 ``make eco2-patch-bad``, in which the patch script must refuse it.
+
+8. Sign-off
+===========
+
+The first whole run of ``signoff/epn_part_eco2.toml`` on the working build
+(``signoff run ... -j 4 --out build/eco2/signoff_part``, 41 min 46 s, at
+most 6.4 GB in one process) passed every check but ``record``, whose rows
+were written by runs with ``--record`` over the checks that give figures
+while it ran, and which lacked one:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 174 s
+   PASS  equiv        6 of 6 items passed, 110 s
+   PASS  slack        36 of 36 items passed, 883 s
+   FAIL  record       16 of 17 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): timed_endpoints
+   SIGNOFF FAIL epn_part_eco2 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+A run of the ``constrained`` check with ``--record`` wrote the missing
+figure (47,248 timed endpoints, as in release 1.0). The frozen check kept
+base layers, ports, pins, pin order, outline and clock tree with no
+change, and the goal ``eco_metal_cells_changed`` reads 0. The sign-off
+timer gives the same slack as for release 1.0:
+
+==========================  ==================  ==================
+Figure (sign-off timer)     Release 1.0         Release 1.1
+==========================  ==================  ==================
+Setup at SS                 +40.0 ps            +40.0 ps
+Hold at FF                  +5.3 ps             +5.3 ps
+Wire length                 500,374 um          500,506 um
+Power (estimate)            54.339 mW           54.339 mW
+==========================  ==================  ==================
+
+The top's whole run on the working build (1 h 1 min, at most 13.8 GB in
+one process) passed every check but ``levels``, since the partition report
+that it read was that of the run above, and wrote its figures with
+``--record``: setup +29.7 ps, hold +8.2 ps, no top cell added, removed or
+resized. The release run of section 10 repeats both on a clean clone.
+
+9. Top reassembly and project checks
+====================================
+
+``make eco2-top-views eco2-top-gds`` writes the partition's views from the
+metal-only database, one session a corner, and reassembles the top of
+release 1.0 on them with ``flow/top/eco.tcl``. The abstract equals that of
+release 1.0 byte for byte (1,275 pins), and the Liberty views differ in
+their tables only. The stage needed no repair:
+
+.. code-block:: text
+
+   eco_top: ECO views      setup at SS WNS 32.3 ps, TNS 0.0 ps, hold at FF WNS 8.6 ps
+   eco_top: the new views need no repair, every wire of the frozen top is kept
+   eco_top: 0 cells changed, 0 nets rerouted, 0 router violations, 0 antenna violations, 0 wiring faults
+   eco_same: build/eco2/top/final.def equals .../build/eco/top/final.def, 2212852 lines
+
+``make eco2-signoff-checks`` runs the project's checks on the layouts with
+the sign-off runs' netlists and parasitics. On the working build every one
+passed:
+
+==============================  ===============================================
+Check                           Result
+==============================  ===============================================
+Flat timing, func               setup +21.0 ps at SS (u_lat.fill[6], in the
+                                spine), hold +5.2 ps at FF
+Flat timing, shift              setup +2,274.4 ps, hold +5.2 ps
+Clock insertion and skew        SS 525.0 ps and 40.1 ps nominal, 551.2 ps and
+                                78.5 ps derated; TT and FF pass
+Drop sum                        VDD 1.483%, VSS 1.762%
+Vt mix                          SLVT 8.16% of the partition's cells, 9.02% of
+                                the top's, 8.29% flat
+All-gather latency              2 cycles
+Scan shift (routed netlists)    39 and 172 chains, pass
+Four-state reset simulation     pass, RTL with both patch sets
+Slot to symbol                  6 cycles
+Top floorplan check, DEF equal  pass, pass
+Masks, patch script, bench on   pass, each with its bad inputs
+release 1.0, spares, repairs
+==============================  ===============================================
+
+10. Release run
+===============
+
+The release run is one ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit 2e83047 with an empty build folder, started at
+15:10. Commit 8d43de2, which adds only the recorded figures of
+``epn_top_eco2`` to ``runs/signoff.csv``, was pulled into the clone while
+the partitions' sign-off runs went on, before any top run started. The
+steps and their results are listed below.
+
+===============================  ==========  ============================================
+Step                             Time        Result
+===============================  ==========  ============================================
+Layouts, all three designs       1,069 s     every DEF and GDS equal to the working
+                                             build's byte for byte
+Partitions, side by side         2,669 to    SIGNOFF PASS ``epn_part`` (28 passed),
+                                 2,822 s     ``epn_part_eco`` (29), ``epn_part_eco2`` (29)
+Tops, three side by side         3,460 and   SIGNOFF PASS ``epn_top`` (29),
+                                 3,593 s     ``epn_top_eco2`` (30); ``epn_top_eco``
+                                             killed by the kernel after 663 s
+Frozen and release 1.1 checks    184 and     pass
+                                 544 s
+Release 1.0 checks, hand-off     125 to      failed on the missing release 1.0 top
+                                 224 s       sign-off; frozen and ``eco2`` sets written
+                                             and checked, 32 of 32 views each
+``epn_top_eco`` again, by hand   3,289 s     SIGNOFF PASS ``epn_top_eco`` (31 passed)
+Release 1.0 checks, hand-off,    107 to      pass; all three sets written and checked,
+hand-off checks, again           121 s       32 of 32 views each
+===============================  ==========  ============================================
+
+The three top runs took the machine to 45.9 GB of its 47 GB. A watchdog
+started by hand outside the project paused the frozen top's run for 21 s
+at that moment, which did not prevent the kernel from killing the run of
+``epn_top_eco``, whose main process held 13.5 GB. The frozen top's run
+then passed. ``make signoff`` now runs two tops at a time. The killed step
+was run again in the same clone (``make eco-signoff-top
+SIGNOFF_FLAGS=--release``) while the other tops finished, and the steps
+that read it followed.
+
+The lock check had nothing to compare in the clone's folder and reads not
+applicable in the first five runs. A run of that check alone on the clone,
+with the locked limits placed beside it, passed for each of the six
+configurations, and the run of ``epn_top_eco`` made again afterwards
+counted it among its 31 passed checks.
+
+The release 1.0 checks gave flat setup +21.6 ps and hold +5.2 ps, and
+insertion 551.2 ps and skew 78.5 ps derated at SS, as in the release of
+1.0. Between the ``eco`` and ``eco2`` hand-off sets 20 of the 32 views
+differ. The partition's LEF, the top's netlist, the top's plain SDC and
+every budget file are equal byte for byte. Both pin order files and the
+top's SPEF files differ in their header line alone (the source DEF and
+the extraction date). The partition's GDS, netlist, Liberty, SPEF and
+plain SDC differ, its plain SDC by up to 0.006 ps in the port delays,
+which follow the mean clock arrival, and the top's GDS in the partition
+copies.
+
+The metal-only ECO in the release run:
+
+.. code-block:: text
+
+   eco_metal: 0 cells added, removed, moved or changed
+   eco_metal: extracted      setup at SS WNS 30.7 ps, TNS 0.0 ps, hold at FF WNS 6.6 ps
+   eco_metal: 14 nets rerouted, 0 router violations, 0 antenna violations, 0 wiring faults
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+   gds_layer_diff: PASS every base layer matches
+   SIGNOFF PASS epn_part_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   eco_same: build/eco2/top/final.def equals .../build/eco/top/final.def, 2212852 lines
+   SIGNOFF PASS epn_top_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The project checks on release 1.1 gave the figures of section 9, to the
+last digit.
+

@@ -64,3 +64,5 @@ part_eco2_nand_nor,detailed route,-313.1,-51784.1,6.6,0,0,18949
 part_eco2_split,detailed route,-210.3,-30749.5,6.6,0,0,18949
 part_eco2_ao22,detailed route,-99.5,-10652.4,6.6,0,0,18949
 part_eco2_ao22_nand,detailed route,30.7,0.0,6.6,0,0,18949
+part_eco2_signoff,sign-off,40.0,0.0,5.3,0,0,18949
+top_eco2_signoff,sign-off,29.7,0.0,8.2,0,0,111314
