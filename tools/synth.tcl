@@ -67,6 +67,10 @@ set_design_rules -same_polarity
 set_thread_count 4
 
 set SIGNOFF_MODE func
+# The grade's clock period and port delays, read before the constraints.
+if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} {
+    source $::env(GRADE_SDC)
+}
 read_sdc -read_dir /opt/signoff constraints/$top.sdc
 
 # ----------------------------------------------------------------------------
