@@ -15,9 +15,28 @@ MAKEFLAGS += --no-builtin-rules
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-HASH_DIR := build/hash
-SYN_DIR  := build/syn
-export PART_DIR := build/part
+# ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+# The 943 ps grade builds under build/. GRADE=fast builds the 833 ps grade
+# under build/fast, from its own sources (Coppermine-EPN Specification,
+# section 14) and with constraints/fast.sdc read before each level's SDC.
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD          := build
+GRADE_SUFFIX   :=
+export GRADE_SDC :=
+else ifeq ($(GRADE),fast)
+BUILD          := build/fast
+GRADE_SUFFIX   := _fast
+export GRADE_SDC := constraints/fast.sdc
+else
+$(error GRADE must be empty or fast, not '$(GRADE)')
+endif
+
+HASH_DIR := $(BUILD)/hash
+SYN_DIR  := $(BUILD)/syn
+export PART_DIR := $(BUILD)/part
 
 stamp = $(patsubst %,$(HASH_DIR)/%.sha,$(1))
 
@@ -36,6 +55,18 @@ $(HASH_DIR)/%.list: FORCE
 COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
 PART_RTL   := $(sort $(wildcard rtl/part/*.v))
 TOP_RTL    := $(sort $(wildcard rtl/top/*.v))
+
+# The fast grade takes each unit from rtl/fast where it has one there, and
+# the others unchanged.
+FAST_RTL  := $(sort $(wildcard rtl/fast/*.v))
+fast_take = $(foreach file,$(1),$(or $(filter %/$(notdir $(file)),$(FAST_RTL)),$(file)))
+ifeq ($(GRADE),fast)
+FAST_ONLY  := $(filter-out $(foreach file,$(COMMON_RTL) $(PART_RTL) $(TOP_RTL),%/$(notdir $(file))),$(FAST_RTL))
+COMMON_RTL := $(call fast_take,$(COMMON_RTL)) $(FAST_ONLY)
+PART_RTL   := $(call fast_take,$(PART_RTL))
+TOP_RTL    := $(call fast_take,$(TOP_RTL))
+endif
+PART_MODULE := $(call fast_take,rtl/part/epn_part.v)
 
 # Parameter overrides of the partition, as NAME=VALUE words, for trials only.
 PART_PARAMETERS ?=
@@ -63,17 +94,17 @@ synth-top:  $(SYN_DIR)/epn_top/synth.v
 
 $(HASH_DIR)/part_rtl.list: LIST = $(COMMON_RTL) $(PART_RTL) $(PART_PARAMETERS)
 $(SYN_DIR)/epn_part/synth.v: $(HASH_DIR)/part_rtl.list \
-        $(call stamp,$(COMMON_RTL) $(PART_RTL) tools/synth.tcl constraints/epn_part.sdc)
+        $(call stamp,$(COMMON_RTL) $(PART_RTL) tools/synth.tcl constraints/epn_part.sdc $(GRADE_SDC))
 	@mkdir -p $(SYN_DIR)
-	RTL_FILES="$(COMMON_RTL) $(PART_RTL)" RTL_PARAMETERS="$(PART_PARAMETERS)" $(SYNTH) part > $(SYN_DIR)/epn_part.log 2>&1 \
+	SYNTH_DIR=$(SYN_DIR) RTL_FILES="$(COMMON_RTL) $(PART_RTL)" RTL_PARAMETERS="$(PART_PARAMETERS)" $(SYNTH) part > $(SYN_DIR)/epn_part.log 2>&1 \
 	    || { tail -20 $(SYN_DIR)/epn_part.log; exit 1; }
 	@cat $(SYN_DIR)/epn_part/summary.txt
 
-$(HASH_DIR)/top_rtl.list: LIST = $(COMMON_RTL) $(TOP_RTL) rtl/part/epn_part.v
+$(HASH_DIR)/top_rtl.list: LIST = $(COMMON_RTL) $(TOP_RTL) $(PART_MODULE)
 $(SYN_DIR)/epn_top/synth.v: $(HASH_DIR)/top_rtl.list \
-        $(call stamp,$(COMMON_RTL) $(TOP_RTL) rtl/part/epn_part.v tools/synth.tcl constraints/epn_top.sdc)
+        $(call stamp,$(COMMON_RTL) $(TOP_RTL) $(PART_MODULE) tools/synth.tcl constraints/epn_top.sdc $(GRADE_SDC))
 	@mkdir -p $(SYN_DIR)
-	RTL_FILES="$(COMMON_RTL) $(TOP_RTL) rtl/part/epn_part.v" $(SYNTH) top > $(SYN_DIR)/epn_top.log 2>&1 \
+	SYNTH_DIR=$(SYN_DIR) RTL_FILES="$(COMMON_RTL) $(TOP_RTL) $(PART_MODULE)" $(SYNTH) top > $(SYN_DIR)/epn_top.log 2>&1 \
 	    || { tail -20 $(SYN_DIR)/epn_top.log; exit 1; }
 	@cat $(SYN_DIR)/epn_top/summary.txt
 
@@ -85,13 +116,13 @@ $(SYN_DIR)/epn_top/synth.v: $(HASH_DIR)/top_rtl.list \
 part-floorplan: $(PART_DIR)/1_floorplan.odb
 part-place:     $(PART_DIR)/2_place.odb
 
-$(PART_DIR)/1_floorplan.odb: $(call stamp,$(SYN_DIR)/epn_part/synth.v constraints/epn_part.sdc \
+$(PART_DIR)/1_floorplan.odb: $(call stamp,$(SYN_DIR)/epn_part/synth.v constraints/epn_part.sdc $(GRADE_SDC) \
         flow/part/setup.tcl flow/part/floorplan.tcl flow/part/scan_swap.tcl flow/part/pdn.tcl $(LAYOUT_HOOK))
 	@mkdir -p $(PART_DIR)
 	PART_NETLIST=$(SYN_DIR)/epn_part/synth.v $(LAYOUT) flow/part/floorplan.tcl \
 	    > $(PART_DIR)/1_floorplan.log 2>&1 || { tail -20 $(PART_DIR)/1_floorplan.log; exit 1; }
 
-$(PART_DIR)/2_place.odb: $(call stamp,$(PART_DIR)/1_floorplan.odb constraints/epn_part.sdc \
+$(PART_DIR)/2_place.odb: $(call stamp,$(PART_DIR)/1_floorplan.odb constraints/epn_part.sdc $(GRADE_SDC) \
         flow/part/setup.tcl flow/part/place.tcl flow/part/scan_stitch.tcl $(LAYOUT_HOOK))
 	$(LAYOUT) flow/part/place.tcl > $(PART_DIR)/2_place.log 2>&1 \
 	    || { tail -20 $(PART_DIR)/2_place.log; exit 1; }
@@ -105,14 +136,14 @@ part-cts:   $(PART_DIR)/3_cts.odb
 part-route: $(PART_DIR)/final.odb
 part-gds:   $(PART_DIR)/final.gds
 
-$(PART_DIR)/3_cts.odb: $(call stamp,$(PART_DIR)/2_place.odb constraints/epn_part.sdc \
+$(PART_DIR)/3_cts.odb: $(call stamp,$(PART_DIR)/2_place.odb constraints/epn_part.sdc $(GRADE_SDC) \
         flow/part/setup.tcl flow/part/corners.tcl flow/part/cts.tcl $(ROUTE_HOOK))
 	LAYOUT_HOOK=$(ROUTE_HOOK) $(LAYOUT) flow/part/cts.tcl > $(PART_DIR)/3_cts.log 2>&1 \
 	    || { tail -20 $(PART_DIR)/3_cts.log; exit 1; }
 	@grep "^cts:" $(PART_DIR)/3_cts.log
 
 # The route stage writes 4_route and the filled final database and DEF.
-$(PART_DIR)/final.odb: $(call stamp,$(PART_DIR)/3_cts.odb constraints/epn_part.sdc \
+$(PART_DIR)/final.odb: $(call stamp,$(PART_DIR)/3_cts.odb constraints/epn_part.sdc $(GRADE_SDC) \
         flow/part/setup.tcl flow/part/corners.tcl flow/part/route.tcl $(ROUTE_HOOK))
 	LAYOUT_HOOK=$(ROUTE_HOOK) $(LAYOUT) flow/part/route.tcl > $(PART_DIR)/4_route.log 2>&1 \
 	    || { tail -20 $(PART_DIR)/4_route.log; exit 1; }
@@ -163,7 +194,7 @@ $(PART_DIR)/equivalence/verdict.txt: $(HASH_DIR)/part_rtl.list \
 	$(call prove_partition,$(PART_DIR)/equivalence,$(COMMON_RTL) $(PART_RTL),$(PART_DIR)/2_place.v,$(SYN_DIR)/epn_part/stages)
 
 # Constraints and taps of the placed partition, by the sign-off command.
-PART_SIGNOFF ?= signoff/epn_part.toml
+PART_SIGNOFF ?= signoff/epn_part$(GRADE_SUFFIX).toml
 part-early: $(PART_DIR)/2_place.odb
 	signoff run $(PART_SIGNOFF) --early $(PART_DIR)/2_place.def > $(PART_DIR)/early.log 2>&1; \
 	    status=$$?; tail -5 $(PART_DIR)/early.log; \
@@ -171,14 +202,14 @@ part-early: $(PART_DIR)/2_place.odb
 
 # Layout picture for the documents. The viewer drops cells under a pixel,
 # so the picture is drawn large and then reduced.
-part-image: doc/images/epn_part_placed.png doc/images/epn_part_routed.png
+part-image: doc/images/epn_part$(GRADE_SUFFIX)_placed.png doc/images/epn_part$(GRADE_SUFFIX)_routed.png
 
-doc/images/epn_part_placed.png: $(call stamp,$(PART_DIR)/2_place.odb scripts/layout_image.tcl)
+doc/images/epn_part$(GRADE_SUFFIX)_placed.png: $(call stamp,$(PART_DIR)/2_place.odb scripts/layout_image.tcl)
 	DEF=$(PART_DIR)/2_place.def IMAGE=$(PART_DIR)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit scripts/layout_image.tcl > $(PART_DIR)/image.log 2>&1
 	convert $(PART_DIR)/placed_full.png -resize 600x -colors 8 $@
 
-doc/images/epn_part_routed.png: $(call stamp,$(PART_DIR)/final.odb scripts/layout_image.tcl)
+doc/images/epn_part$(GRADE_SUFFIX)_routed.png: $(call stamp,$(PART_DIR)/final.odb scripts/layout_image.tcl)
 	DEF=$(PART_DIR)/final.def IMAGE=$(PART_DIR)/routed_full.png ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit scripts/layout_image.tcl > $(PART_DIR)/image_routed.log 2>&1
 	convert $(PART_DIR)/routed_full.png -resize 600x -colors 16 $@
@@ -191,8 +222,8 @@ ci-part: part-place part-check part-check-bad part-equivalence part-early
 # ============================================================================
 # The four partition copies are macros, timed by views written from the
 # partition's saved database, one session a corner.
-export TOP_DIR   := build/top
-export VIEWS_DIR := build/top_views
+export TOP_DIR   := $(BUILD)/top
+export VIEWS_DIR := $(BUILD)/top_views
 TOP_NETLIST      := $(SYN_DIR)/epn_top/synth.v
 
 PART_VIEW_STAGE ?= 2_place
@@ -200,14 +231,14 @@ PART_VIEW_DB    := $(PART_DIR)/$(PART_VIEW_STAGE).odb
 PART_TREE_BUILT := $(if $(filter 1_% 2_%,$(PART_VIEW_STAGE)),0,1)
 VIEW_CORNERS    := SS TT FF
 PART_VIEWS      := $(VIEWS_DIR)/epn_part.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/epn_part_$(corner).lib)
-VIEW_INPUTS     := $(PART_VIEW_DB) constraints/epn_part.sdc flow/top/setup.tcl flow/top/part_views.tcl
+VIEW_INPUTS     := $(PART_VIEW_DB) constraints/epn_part.sdc $(GRADE_SDC) flow/top/setup.tcl flow/top/part_views.tcl
 
 .PHONY: top-views top-floorplan top-place top-image top-early top-check top-check-bad ci-top
 
 top-views:     $(PART_VIEWS)
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-place:     $(TOP_DIR)/2_place.odb
-top-image:     doc/images/epn_top_placed.png doc/images/epn_top_routed.png
+top-image:     doc/images/epn_top$(GRADE_SUFFIX)_placed.png doc/images/epn_top$(GRADE_SUFFIX)_routed.png
 
 define part_view
 	@mkdir -p $(VIEWS_DIR)
@@ -225,32 +256,32 @@ OTHER_PART_VIEWS := $(foreach corner,$(filter-out SS,$(VIEW_CORNERS)),$(VIEWS_DI
 $(OTHER_PART_VIEWS): $(VIEWS_DIR)/epn_part_%.lib: $(call stamp,$(VIEW_INPUTS))
 	$(call part_view,$*)
 
-$(TOP_DIR)/1_floorplan.odb: $(call stamp,$(TOP_NETLIST) $(PART_VIEWS) constraints/epn_top.sdc \
+$(TOP_DIR)/1_floorplan.odb: $(call stamp,$(TOP_NETLIST) $(PART_VIEWS) constraints/epn_top.sdc $(GRADE_SDC) \
         flow/top/setup.tcl flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl $(LAYOUT_HOOK))
 	@mkdir -p $(TOP_DIR)
 	TOP_NETLIST=$(TOP_NETLIST) $(LAYOUT) flow/top/floorplan.tcl > $(TOP_DIR)/1_floorplan.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/1_floorplan.log; exit 1; }
 
-$(TOP_DIR)/2_place.odb: $(call stamp,$(TOP_DIR)/1_floorplan.odb $(PART_VIEWS) constraints/epn_top.sdc \
+$(TOP_DIR)/2_place.odb: $(call stamp,$(TOP_DIR)/1_floorplan.odb $(PART_VIEWS) constraints/epn_top.sdc $(GRADE_SDC) \
         flow/top/setup.tcl flow/top/place.tcl flow/top/scan_stitch.tcl $(LAYOUT_HOOK))
 	$(LAYOUT) flow/top/place.tcl > $(TOP_DIR)/2_place.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/2_place.log; exit 1; }
 	@grep "^place:" $(TOP_DIR)/2_place.log
 
 # Layout picture for the documents.
-doc/images/epn_top_placed.png: $(call stamp,$(TOP_DIR)/2_place.odb $(VIEWS_DIR)/epn_part.lef flow/top/image.tcl)
+doc/images/epn_top$(GRADE_SUFFIX)_placed.png: $(call stamp,$(TOP_DIR)/2_place.odb $(VIEWS_DIR)/epn_part.lef flow/top/image.tcl)
 	DEF=$(TOP_DIR)/2_place.def IMAGE=$(TOP_DIR)/2_place.png QT_QPA_PLATFORM=offscreen openroad -gui -exit \
 	    flow/top/image.tcl > $(TOP_DIR)/image.log 2>&1
 	convert $(TOP_DIR)/2_place.png -resize 800x -colors 8 $@
 
-doc/images/epn_top_routed.png: $(call stamp,$(TOP_DIR)/final.odb $(VIEWS_DIR)/epn_part.lef flow/top/image.tcl)
+doc/images/epn_top$(GRADE_SUFFIX)_routed.png: $(call stamp,$(TOP_DIR)/final.odb $(VIEWS_DIR)/epn_part.lef flow/top/image.tcl)
 	DEF=$(TOP_DIR)/final.def IMAGE=$(TOP_DIR)/routed.png ROUTED=1 QT_QPA_PLATFORM=offscreen openroad -gui -exit \
 	    flow/top/image.tcl > $(TOP_DIR)/image_routed.log 2>&1
 	convert $(TOP_DIR)/routed.png -resize 800x -colors 16 $@
 
 # Constraints and taps of the placed top, by the sign-off command.
 top-early: $(TOP_DIR)/2_place.odb
-	signoff run signoff/epn_top.toml --early $(TOP_DIR)/2_place.def > $(TOP_DIR)/early.log 2>&1; \
+	signoff run signoff/epn_top$(GRADE_SUFFIX).toml --early $(TOP_DIR)/2_place.def > $(TOP_DIR)/early.log 2>&1; \
 	    status=$$?; tail -5 $(TOP_DIR)/early.log; \
 	    grep -q "SIGNOFF PARTIAL" $(TOP_DIR)/early.log && exit $$status; exit 1
 
@@ -296,7 +327,7 @@ OVERFLY_DIR      ?= $(TOP_DIR)/overfly
 OVERFLY_DEF      ?= $(TOP_DIR)/final.def
 OVERFLY_DB       ?= $(TOP_DIR)/final.odb
 OVERFLY_SPEF     ?= $(TOP_DIR)/final.spef
-OVERFLY_PART_LIB ?= build/part_views/epn_part_SS.lib
+OVERFLY_PART_LIB ?= $(BUILD)/part_views/epn_part_SS.lib
 OVERFLY_REPORT   ?= $(TOP_DIR)/overfly.rpt
 OVERFLY_KIT      := $(FLOW_HOME)/platforms/asap7
 
@@ -353,7 +384,7 @@ ci-top: top-place top-check top-check-bad top-early
 # continuous integration stay, and the top's sign-off reads them.
 TREE_VIEW_DB   := $(PART_DIR)/final.odb
 TREE_VIEW_SPEF := $(PART_DIR)/final.spef
-TREE_VIEWS_DIR := build/part_views
+TREE_VIEWS_DIR := $(BUILD)/part_views
 TREE_CORNERS   := SS TT FF
 TREE_VIEWS     := $(foreach corner,$(TREE_CORNERS),$(TREE_VIEWS_DIR)/epn_part_$(corner).lib)
 
@@ -362,14 +393,14 @@ TREE_VIEWS     := $(foreach corner,$(TREE_CORNERS),$(TREE_VIEWS_DIR)/epn_part_$(
 top-tree-views: $(TREE_VIEWS)
 top-cts:        $(TOP_DIR)/3_cts.odb
 
-$(TREE_VIEWS): $(TREE_VIEWS_DIR)/epn_part_%.lib: $(call stamp,$(TREE_VIEW_DB) $(TREE_VIEW_SPEF) constraints/epn_part.sdc \
+$(TREE_VIEWS): $(TREE_VIEWS_DIR)/epn_part_%.lib: $(call stamp,$(TREE_VIEW_DB) $(TREE_VIEW_SPEF) constraints/epn_part.sdc $(GRADE_SDC) \
         flow/top/setup.tcl flow/top/part_views.tcl)
 	@mkdir -p $(TREE_VIEWS_DIR)
 	VIEWS_DIR=$(TREE_VIEWS_DIR) CORNER=$* PART_DB=$(TREE_VIEW_DB) PART_SPEF=$(TREE_VIEW_SPEF) PART_TREE_BUILT=1 \
 	    $(LAYOUT) flow/top/part_views.tcl \
 	    > $(TREE_VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(TREE_VIEWS_DIR)/views_$*.log; exit 1; }
 
-$(TOP_DIR)/3_cts.odb: $(call stamp,$(TOP_DIR)/2_place.odb $(TREE_VIEWS) constraints/epn_top.sdc \
+$(TOP_DIR)/3_cts.odb: $(call stamp,$(TOP_DIR)/2_place.odb $(TREE_VIEWS) constraints/epn_top.sdc $(GRADE_SDC) \
         flow/top/setup.tcl flow/top/corners.tcl flow/top/cts.tcl $(TOP_ROUTE_HOOK))
 	TREE_VIEWS_DIR=$(TREE_VIEWS_DIR) LAYOUT_HOOK=$(TOP_ROUTE_HOOK) $(LAYOUT) flow/top/cts.tcl > $(TOP_DIR)/3_cts.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/3_cts.log; exit 1; }
@@ -383,7 +414,7 @@ $(TOP_DIR)/3_cts.odb: $(call stamp,$(TOP_DIR)/2_place.odb $(TREE_VIEWS) constrai
 top-route: $(TOP_DIR)/final.odb
 top-gds:   $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/final.odb: $(call stamp,$(TOP_DIR)/3_cts.odb $(TREE_VIEWS) constraints/epn_top.sdc \
+$(TOP_DIR)/final.odb: $(call stamp,$(TOP_DIR)/3_cts.odb $(TREE_VIEWS) constraints/epn_top.sdc $(GRADE_SDC) \
         flow/top/setup.tcl flow/top/corners.tcl flow/top/route.tcl $(TOP_ROUTE_HOOK))
 	TREE_VIEWS_DIR=$(TREE_VIEWS_DIR) LAYOUT_HOOK=$(TOP_ROUTE_HOOK) $(LAYOUT) flow/top/route.tcl > $(TOP_DIR)/4_route.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/4_route.log; exit 1; }
@@ -418,12 +449,12 @@ cases-check:
 # Lock, design description, every bench run and coverage at each level.
 # Mutants are drawn at the top, over the RTL of both levels.
 function-part:
-	signoff run signoff/epn_part.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
-	    --out build/signoff/function_part
+	signoff run signoff/epn_part$(GRADE_SUFFIX).toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/function_part
 
 function-top:
-	signoff run signoff/epn_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
-	    --out build/signoff/function_top
+	signoff run signoff/epn_top$(GRADE_SUFFIX).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/function_top
 
 # ============================================================================
 # Continuous integration
@@ -439,7 +470,7 @@ ci: model-test cases-check function-top function-part ci-part top-views ci-top
 # and then followed through its instances in the top.
 include tools/scan.mk
 
-SCAN_DIR    := build/scan
+SCAN_DIR    := $(BUILD)/scan
 SCAN_BENCH  := tb/scan_shift_tb.sv
 SCAN_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/ICGx3_ASAP7_75t_SL.v tb/models/fakeram7_64x256.v tb/models/fakeram_256x128.v
 SCAN_BAD    := tests/fixtures/scan_bad
@@ -531,7 +562,7 @@ ci-top:  vt-share vt-share-bad gather-latency gather-latency-bad
 # Both levels are linked flat, with the partition netlist in each of the
 # four copies. Until a level has extracted parasitics, its wires are
 # estimated from the database that was saved beside its netlist.
-FLAT_DIR := build/k
+FLAT_DIR := $(BUILD)/k
 
 FLAT_PART_NETLIST ?= $(PART_DIR)/2_place.v
 FLAT_TOP_NETLIST  ?= $(TOP_DIR)/2_place.v
@@ -662,7 +693,7 @@ clock-skew-bad: $(FLAT_INPUTS)
 # Both checks read the netlists as they stand and fail on a missing one, so
 # they never start the layout steps that write them. Continuous integration
 # runs them on the placed netlists, sign-off on the routed ones.
-NETLIST_CHECK_DIR  := build/netlist_checks
+NETLIST_CHECK_DIR  := $(BUILD)/netlist_checks
 CHECK_PART_NETLIST ?= $(PART_DIR)/2_place.v
 CHECK_TOP_NETLIST  ?= $(TOP_DIR)/2_place.v
 VT_BAD             := tests/fixtures/vt_bad
@@ -1077,9 +1108,9 @@ eco2-sim-frozen: eco2-src $(ECO_SRC)/.patched
 # the partition first, and then the project's own checks on the routed
 # layouts with the command's extracted parasitics. Each step runs even when
 # an earlier one fails, and the target fails if any did.
-SIGNOFF_OUT := build/signoff
+SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: signoff signoff-part signoff-top signoff-checks part-check-routed part-check-routed-bad top-check-routed \
+.PHONY: signoff signoff-1.1 signoff-part signoff-top signoff-checks part-check-routed part-check-routed-bad top-check-routed \
         ir-drop-sum ir-drop-sum-bad
 
 signoff-part: $(PART_DIR)/final.gds
@@ -1167,9 +1198,9 @@ signoff-checks:
 	done; \
 	exit $$status
 
-# The layouts come first, one after the other, because each ECO starts
-# from the routed database before it: the frozen design, release 1.0 and
-# the metal-only ECO. The sign-off runs then go side by side where they
+# make signoff-1.1 keeps the 943 ps grade: the frozen design, release 1.0
+# and release 1.1. The layouts come first, one after the other, because each
+# ECO starts from the routed database before it. The sign-off runs then go side by side where they
 # are independent, the three partitions first and then the tops, which read
 # their partition's report. Each run keeps SIGNOFF_JOBS threads. Two tops
 # run at a time, because each holds up to 14 GB, and three side by side
@@ -1193,7 +1224,9 @@ signoff-step-%:
 	@start=$$SECONDS; $(MAKE) --no-print-directory $* > $(SIGNOFF_STEP_DIR)/$*.log 2>&1; status=$$?; \
 	    cat $(SIGNOFF_STEP_DIR)/$*.log; echo "signoff: $* took $$((SECONDS - start)) s, exit $$status"; exit $$status
 
-signoff:
+signoff: signoff-1.1
+
+signoff-1.1:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; start=$$SECONDS; \
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) || status=1; \
@@ -2145,17 +2178,20 @@ eco2-signoff-checks:
 # RTL freeze
 # ============================================================================
 # The RTL is frozen at commit e56cdb5 (Coppermine-EPN Specification, section
-# 13.5), and every later change to the function is an ECO patch in eco/.
+# 13.5), and every later change to the function of the 943 ps grade is an
+# ECO patch in eco/. The frozen sources are rtl/common, rtl/part and
+# rtl/top; the 833 ps grade's own units in rtl/fast are not frozen.
 # The check needs the checkout's history, so it runs by hand and not in
 # continuous integration.
 RTL_FREEZE     := e56cdb5
 RTL_FREEZE_DIR := build/rtl_freeze
+RTL_FROZEN_DIRS := rtl/common rtl/part rtl/top
 
 # $(call rtl_freeze,COMMIT,LOG)
 rtl_freeze = ( git cat-file -e $(1)^{commit} 2>/dev/null || { echo "rtl_freeze: FAIL no commit $(1) in this checkout"; exit 1; }; \
-    changes=$$(git log --format=%h $(1)..HEAD -- rtl); \
-    [ -z "$$changes" ] || { echo "rtl_freeze: FAIL rtl/ changed after $(1) in $$(echo $$changes | wc -w) commits:" $$changes; exit 1; }; \
-    echo "rtl_freeze: no commit after $(1) changes rtl/, $$(git rev-list --count $(1)..HEAD) commits checked" ) > $(2) 2>&1
+    changes=$$(git log --format=%h $(1)..HEAD -- $(RTL_FROZEN_DIRS)); \
+    [ -z "$$changes" ] || { echo "rtl_freeze: FAIL frozen RTL changed after $(1) in $$(echo $$changes | wc -w) commits:" $$changes; exit 1; }; \
+    echo "rtl_freeze: no commit after $(1) changes $(RTL_FROZEN_DIRS), $$(git rev-list --count $(1)..HEAD) commits checked" ) > $(2) 2>&1
 
 .PHONY: rtl-freeze rtl-freeze-bad
 
@@ -2170,6 +2206,6 @@ rtl-freeze-bad:
 	! $(call rtl_freeze,0000000,$(RTL_FREEZE_DIR)/bad/unknown.log)
 	grep -q "FAIL no commit 0000000" $(RTL_FREEZE_DIR)/bad/unknown.log
 	! $(call rtl_freeze,$(RTL_FREEZE)~1,$(RTL_FREEZE_DIR)/bad/before.log)
-	grep -q "FAIL rtl/ changed after $(RTL_FREEZE)~1 in 1 commits: " $(RTL_FREEZE_DIR)/bad/before.log
+	grep -q "FAIL frozen RTL changed after $(RTL_FREEZE)~1 in 1 commits: " $(RTL_FREEZE_DIR)/bad/before.log
 	@grep -h "FAIL" $(RTL_FREEZE_DIR)/bad/*.log
 	@echo "rtl-freeze-bad: the check failed on both bad inputs, as it must"

@@ -16,6 +16,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 # ----------------------------------------------------------------------------
 if {$mode eq "shift"} {
     set period 5000
+} elseif {[info exists ::grade_clk_period]} {
+    set period $::grade_clk_period
 } else {
     set period 943
 }

@@ -23,6 +23,8 @@ set hold_margin     8
 # ----------------------------------------------------------------------------
 if {$mode eq "shift"} {
     set clk_period $shift_period
+} elseif {[info exists ::grade_clk_period]} {
+    set clk_period $::grade_clk_period
 } else {
     set clk_period 943
 }
@@ -128,10 +130,15 @@ proc port_budget {reference budget inputs outputs} {
     }
 }
 
+set port_delay {hyp 423 lat 376 rans 329}
+if {[info exists ::grade_port_delay]} {
+    set port_delay $::grade_port_delay
+}
+
 if {$mode eq "func"} {
-    port_budget $clk_outside   423 $hyp_inputs  $hyp_outputs
-    port_budget $clk_outside   376 $lat_inputs  $lat_outputs
-    port_budget $clk_outside   329 $rans_inputs $rans_outputs
+    port_budget $clk_outside   [dict get $port_delay hyp]  $hyp_inputs  $hyp_outputs
+    port_budget $clk_outside   [dict get $port_delay lat]  $lat_inputs  $lat_outputs
+    port_budget $clk_outside   [dict get $port_delay rans] $rans_inputs $rans_outputs
     port_budget $hclk_outside 1000 $ahb_inputs  $ahb_outputs
 
     # The scan ports carry no data while scan_en is low. They keep a nominal

@@ -67,6 +67,11 @@ if {$top_netlist ne ""} {
     set partitions {}
     set sdc_file   constraints/epn_part.sdc
 }
+
+# The grade's clock period and port delays, read before the constraints.
+if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} {
+    source $::env(GRADE_SDC)
+}
 if {[catch {link_design $design} message]} {
     stop "could not link $design ($message)"
 }

@@ -10,6 +10,11 @@ set part_dir   $::env(PART_DIR)
 set part_sdc   constraints/epn_part.sdc
 set vt_flavors {R L SL}
 
+# The grade's clock period and port delays, read before the constraints.
+if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} {
+    source $::env(GRADE_SDC)
+}
+
 # ----------------------------------------------------------------------------
 # Physical views
 # ----------------------------------------------------------------------------

@@ -11,6 +11,11 @@ set views_dir  $::env(VIEWS_DIR)
 set top_sdc    constraints/epn_top.sdc
 set vt_flavors {R L SL}
 
+# The grade's clock period and port delays, read before the constraints.
+if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} {
+    source $::env(GRADE_SDC)
+}
+
 # ----------------------------------------------------------------------------
 # Physical views
 # ----------------------------------------------------------------------------
