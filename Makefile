@@ -25,11 +25,16 @@ GRADE ?=
 ifeq ($(GRADE),)
 BUILD          := build
 GRADE_SUFFIX   :=
+GRADE_DESIGNS  :=
 export GRADE_SDC :=
+export SPARE_LAYOUT := block
 else ifeq ($(GRADE),fast)
 BUILD          := build/fast
 GRADE_SUFFIX   := _fast
+GRADE_DESIGNS   = $(BUILD)/design_part.json $(BUILD)/design_top.json
+GRADE_PERIOD   := 0.833
 export GRADE_SDC := constraints/fast.sdc
+export SPARE_LAYOUT := spread
 else
 $(error GRADE must be empty or fast, not '$(GRADE)')
 endif
@@ -195,7 +200,7 @@ $(PART_DIR)/equivalence/verdict.txt: $(HASH_DIR)/part_rtl.list \
 
 # Constraints and taps of the placed partition, by the sign-off command.
 PART_SIGNOFF ?= signoff/epn_part$(GRADE_SUFFIX).toml
-part-early: $(PART_DIR)/2_place.odb
+part-early: $(PART_DIR)/2_place.odb $(GRADE_DESIGNS)
 	signoff run $(PART_SIGNOFF) --early $(PART_DIR)/2_place.def > $(PART_DIR)/early.log 2>&1; \
 	    status=$$?; tail -5 $(PART_DIR)/early.log; \
 	    grep -q "SIGNOFF PARTIAL" $(PART_DIR)/early.log && exit $$status; exit 1
@@ -280,7 +285,7 @@ doc/images/epn_top$(GRADE_SUFFIX)_routed.png: $(call stamp,$(TOP_DIR)/final.odb 
 	convert $(TOP_DIR)/routed.png -resize 800x -colors 16 $@
 
 # Constraints and taps of the placed top, by the sign-off command.
-top-early: $(TOP_DIR)/2_place.odb
+top-early: $(TOP_DIR)/2_place.odb $(GRADE_DESIGNS)
 	signoff run signoff/epn_top$(GRADE_SUFFIX).toml --early $(TOP_DIR)/2_place.def > $(TOP_DIR)/early.log 2>&1; \
 	    status=$$?; tail -5 $(TOP_DIR)/early.log; \
 	    grep -q "SIGNOFF PARTIAL" $(TOP_DIR)/early.log && exit $$status; exit 1
@@ -448,11 +453,11 @@ cases-check:
 
 # Lock, design description, every bench run and coverage at each level.
 # Mutants are drawn at the top, over the RTL of both levels.
-function-part:
+function-part: $(GRADE_DESIGNS)
 	signoff run signoff/epn_part$(GRADE_SUFFIX).toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/function_part
 
-function-top:
+function-top: $(GRADE_DESIGNS)
 	signoff run signoff/epn_top$(GRADE_SUFFIX).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/function_top
 
@@ -1113,12 +1118,12 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff signoff-1.1 signoff-part signoff-top signoff-checks part-check-routed part-check-routed-bad top-check-routed \
         ir-drop-sum ir-drop-sum-bad
 
-signoff-part: $(PART_DIR)/final.gds
-	signoff run signoff/epn_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/epn_part \
+signoff-part: $(PART_DIR)/final.gds $(GRADE_DESIGNS)
+	signoff run signoff/epn_part$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/epn_part \
 	    > $(SIGNOFF_OUT)/epn_part.log 2>&1; status=$$?; tail -3 $(SIGNOFF_OUT)/epn_part.log; exit $$status
 
-signoff-top: $(TOP_DIR)/final.gds $(TREE_VIEWS)
-	signoff run signoff/epn_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/epn_top \
+signoff-top: $(TOP_DIR)/final.gds $(TREE_VIEWS) $(GRADE_DESIGNS)
+	signoff run signoff/epn_top$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/epn_top \
 	    > $(SIGNOFF_OUT)/epn_top.log 2>&1; status=$$?; tail -3 $(SIGNOFF_OUT)/epn_top.log; exit $$status
 
 ROUTED_CHECKS := FLAT_PART_NETLIST=$(SIGNOFF_OUT)/epn_part/layout/final.v \
@@ -2173,6 +2178,33 @@ eco2-signoff-checks:
 	    SIM_DIR=$(abspath $(ECO2_CHECK_DIR))/xcheck || status=1; \
 	$(MAKE) --no-print-directory eco-slot-latency ECO_SRC=$(ECO2_SRC) ECO_SLOT_DIR=$(ECO2_CHECK_DIR)/slot || status=1; \
 	exit $$status
+
+# ============================================================================
+# 833 ps grade
+# ============================================================================
+# make fast-TARGET makes TARGET of the 833 ps grade, for example make
+# fast-part-place. The grade's design descriptions take release 1.1's bench,
+# cases and model from build/eco2/src, and the grade's own RTL and tie-cell
+# models.
+fast-%:
+	@$(MAKE) --no-print-directory GRADE=fast $*
+
+GRADE_MODELS := $(sort $(wildcard tb/fast/models/*.v))
+
+ifeq ($(GRADE),fast)
+$(BUILD)/design_part.json: $(ECO2_DIR)/design_part.json $(HASH_DIR)/part_rtl.list $(HASH_DIR)/top_rtl.list \
+        $(call stamp,$(COMMON_RTL) $(PART_RTL) $(TOP_RTL) $(GRADE_MODELS) scripts/grade_design.py)
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --base $< --out $@ --rtl "$(COMMON_RTL) $(PART_RTL)" \
+	    --bench-rtl "$(TOP_RTL)" --models "$(GRADE_MODELS)" --period $(GRADE_PERIOD) \
+	    --sdc "$(GRADE_SDC) constraints/epn_part.sdc"
+
+$(BUILD)/design_top.json: $(ECO2_DIR)/design_top.json $(HASH_DIR)/part_rtl.list $(HASH_DIR)/top_rtl.list \
+        $(call stamp,$(COMMON_RTL) $(PART_RTL) $(TOP_RTL) $(GRADE_MODELS) scripts/grade_design.py)
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --base $< --out $@ --rtl "$(COMMON_RTL) $(PART_RTL) $(TOP_RTL)" \
+	    --models "$(GRADE_MODELS)" --period $(GRADE_PERIOD) --sdc "$(GRADE_SDC) constraints/epn_top.sdc"
+endif
 
 # ============================================================================
 # RTL freeze
