@@ -1,0 +1,10 @@
+// ============================================================================
+// TIELOx1_ASAP7_75t_R.v : simulation model of the tie-low cell
+// ============================================================================
+module TIELOx1_ASAP7_75t_R (
+    output wire L
+);
+
+    assign L = 1'b0;
+
+endmodule
