@@ -131,75 +131,85 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# The kit has no MUX2, so AO22x1 stands in for it. The spares sit in a block
-# beside the requantization unit, with their inputs on shared tie cells. The
-# spare flops stay off dont_touch, which the tree builder refuses on a sink.
-set spare_mix {
-    NAND2x1_ASAP7_75t_R nand2 40
-    NOR2x1_ASAP7_75t_R  nor2  40
-    INVx1_ASAP7_75t_R   inv   40
-    AO22x1_ASAP7_75t_R  mux2  40
-    DFFHQNx1_ASAP7_75t_R dff  40
+# The 833 ps grade spreads its spares over the partition in clusters, each
+# with its own tie cell. The 943 ps grade keeps its block.
+set spare_layout [expr {[info exists ::env(SPARE_LAYOUT)] ? $::env(SPARE_LAYOUT) : "block"}]
+if {$spare_layout ni {block spread}} {
+    error "place: SPARE_LAYOUT must be block or spread, not '$spare_layout'"
 }
-set spares_per_tie 10
+if {$spare_layout eq "spread"} {
+    source flow/part/spares.tcl
+} else {
+    # The kit has no MUX2, so AO22x1 stands in for it. The spares sit in a block
+    # beside the requantization unit, with their inputs on shared tie cells. The
+    # spare flops stay off dont_touch, which the tree builder refuses on a sink.
+    set spare_mix {
+        NAND2x1_ASAP7_75t_R nand2 40
+        NOR2x1_ASAP7_75t_R  nor2  40
+        INVx1_ASAP7_75t_R   inv   40
+        AO22x1_ASAP7_75t_R  mux2  40
+        DFFHQNx1_ASAP7_75t_R dff  40
+    }
+    set spares_per_tie 10
 
-set requant_box {}
-foreach inst [$block getInsts] {
-    if {![string match *requant* [$inst getName]] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
+    set requant_box {}
+    foreach inst [$block getInsts] {
+        if {![string match *requant* [$inst getName]] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        if {$requant_box eq ""} {
+            set requant_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            lassign $requant_box x0 y0 x1 y1
+            set requant_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                  [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+    }
     if {$requant_box eq ""} {
-        set requant_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-        lassign $requant_box x0 y0 x1 y1
-        set requant_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-                              [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        error "place: no placed instance of the requantization unit"
     }
-}
-if {$requant_box eq ""} {
-    error "place: no placed instance of the requantization unit"
-}
-lassign $requant_box x0 y0 x1 y1
-set spare_x [expr {($x0 + $x1) / 2}]
-set spare_y [expr {($y0 + $y1) / 2}]
+    lassign $requant_box x0 y0 x1 y1
+    set spare_x [expr {($x0 + $x1) / 2}]
+    set spare_y [expr {($y0 + $y1) / 2}]
 
-set db        [ord::get_db]
-set clock_net [[$block findBTerm clk] getNet]
-set tie_net   ""
-set count     0
-set untouchable {}
-set columns   14
-set pitch_x   [expr {round(1.08 * $dbu)}]
-set pitch_y   [expr {round(0.54 * $dbu)}]
-foreach {master kind number} $spare_mix {
-    for {set index 0} {$index < $number} {incr index} {
-        if {$count % $spares_per_tie == 0} {
-            set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] "spare_tie_[expr {$count / $spares_per_tie}]"]
-            set tie_net [odb::dbNet_create $block "spare_low_[expr {$count / $spares_per_tie}]"]
-            [$tie findITerm L] connect $tie_net
-            $tie setLocation [expr {$spare_x + (($count % $columns) - $columns / 2) * $pitch_x}] \
-                             [expr {$spare_y + ($count / $columns) * $pitch_y}]
-            $tie setPlacementStatus PLACED
-            lappend untouchable $tie $tie_net
-        }
-        set spare [odb::dbInst_create $block [$db findMaster $master] "spare_${kind}_$index"]
-        foreach iterm [$spare getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-                $iterm connect $clock_net
-            } else {
-                $iterm connect $tie_net
+    set db        [ord::get_db]
+    set clock_net [[$block findBTerm clk] getNet]
+    set tie_net   ""
+    set count     0
+    set untouchable {}
+    set columns   14
+    set pitch_x   [expr {round(1.08 * $dbu)}]
+    set pitch_y   [expr {round(0.54 * $dbu)}]
+    foreach {master kind number} $spare_mix {
+        for {set index 0} {$index < $number} {incr index} {
+            if {$count % $spares_per_tie == 0} {
+                set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] "spare_tie_[expr {$count / $spares_per_tie}]"]
+                set tie_net [odb::dbNet_create $block "spare_low_[expr {$count / $spares_per_tie}]"]
+                [$tie findITerm L] connect $tie_net
+                $tie setLocation [expr {$spare_x + (($count % $columns) - $columns / 2) * $pitch_x}] \
+                                 [expr {$spare_y + ($count / $columns) * $pitch_y}]
+                $tie setPlacementStatus PLACED
+                lappend untouchable $tie $tie_net
             }
+            set spare [odb::dbInst_create $block [$db findMaster $master] "spare_${kind}_$index"]
+            foreach iterm [$spare getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+                    $iterm connect $clock_net
+                } else {
+                    $iterm connect $tie_net
+                }
+            }
+            $spare setLocation [expr {$spare_x + (($count % $columns) - $columns / 2) * $pitch_x}] \
+                               [expr {$spare_y + ($count / $columns) * $pitch_y}]
+            $spare setPlacementStatus PLACED
+            if {$kind ne "dff"} { lappend untouchable $spare }
+            incr count
         }
-        $spare setLocation [expr {$spare_x + (($count % $columns) - $columns / 2) * $pitch_x}] \
-                           [expr {$spare_y + ($count / $columns) * $pitch_y}]
-        $spare setPlacementStatus PLACED
-        if {$kind ne "dff"} { lappend untouchable $spare }
-        incr count
     }
+    foreach object $untouchable { $object setDoNotTouch true }
+    global_connect
+    puts "place: $count spare cells at ([expr {$spare_x / double($dbu)}], [expr {$spare_y / double($dbu)}]) um"
 }
-foreach object $untouchable { $object setDoNotTouch true }
-global_connect
-puts "place: $count spare cells at ([expr {$spare_x / double($dbu)}], [expr {$spare_y / double($dbu)}]) um"
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

@@ -65,6 +65,18 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Only the 833 ps grade has spine spares and ID tie pairs.
+set spare_layout [expr {[info exists ::env(SPARE_LAYOUT)] ? $::env(SPARE_LAYOUT) : "block"}]
+if {$spare_layout ni {block spread}} {
+    error "place: SPARE_LAYOUT must be block or spread, not '$spare_layout'"
+}
+if {$spare_layout eq "spread"} {
+    source flow/top/spares.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 # The guides have done their work once the cells are spread. The legalizer
@@ -139,4 +151,14 @@ puts [format "place: worst setup slack %.1f ps, TNS %.1f ps, against a target of
     $worst [total_negative_slack -max] $slack_target]
 if {$worst < $slack_target} {
     puts "place: the placed slack target is missed"
+}
+
+# ----------------------------------------------------------------------------
+# Spare checks
+# ----------------------------------------------------------------------------
+if {$spare_layout eq "spread"} {
+    set failures [check_spine_spares]
+    if {[llength $failures] > 0} {
+        error "place: [join $failures {; }]"
+    }
 }
