@@ -57,29 +57,36 @@ module epn_requant (
         partial_tag   <= entry_tag;
     end
 
+    // ------------------------------------------------------------------------
+    // Rounding increments
+    // ------------------------------------------------------------------------
+    // Round half away from zero adds half of the last kept bit, less one
+    // for a negative product, so that a negative tie shifts down to the
+    // larger magnitude. Shifts of 48 and more are cleared after the
+    // shifter, so their increment is not needed. Both increments depend on
+    // the shift alone and are registered beside the product, so that the
+    // rounding stage only selects one by the product's sign.
+    wire [46:0] partial_half = (partial_shift == 6'd0) ? 47'd0 : (47'd1 << (partial_shift - 6'd1));
+    wire [46:0] partial_less = (partial_shift == 6'd0) ? 47'd0 : (partial_half - 47'd1);
+
     reg               product_valid;
     reg signed [47:0] product;
+    reg        [46:0] product_half;
+    reg        [46:0] product_less;
     reg        [5:0]  product_shift;
     reg        [1:0]  product_mode;
     reg        [7:0]  product_tag;
 
     always @(posedge clk) begin
         product       <= $signed({partial_high, 8'd0}) + $signed({{8{partial_low[39]}}, partial_low});
+        product_half  <= partial_half;
+        product_less  <= partial_less;
         product_shift <= partial_shift;
         product_mode  <= partial_mode;
         product_tag   <= partial_tag;
     end
 
-    // ------------------------------------------------------------------------
-    // Rounding increment
-    // ------------------------------------------------------------------------
-    // Round half away from zero adds half of the last kept bit, less one
-    // for a negative product, so that a negative tie shifts down to the
-    // larger magnitude. Shifts of 48 and more are cleared after the
-    // shifter, so their increment is not needed.
-    wire [46:0] round_half      = (product_shift == 6'd0) ? 47'd0 : (47'd1 << (product_shift - 6'd1));
-    wire        round_negative  = product[47] && (product_shift != 6'd0);
-    wire [46:0] round_increment = round_half - {46'd0, round_negative};
+    wire [46:0] round_increment = product[47] ? product_less : product_half;
 
     reg               rounded_valid;
     reg signed [48:0] rounded;
