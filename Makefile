@@ -2204,7 +2204,135 @@ $(BUILD)/design_top.json: $(ECO2_DIR)/design_top.json $(HASH_DIR)/part_rtl.list 
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py --base $< --out $@ --rtl "$(COMMON_RTL) $(PART_RTL) $(TOP_RTL)" \
 	    --models "$(GRADE_MODELS)" --period $(GRADE_PERIOD) --sdc "$(GRADE_SDC) constraints/epn_top.sdc"
+
+# The top-level bench of release 1.1, with both ECO patch sets and cases,
+# runs in its copy of the sources on the grade's RTL at the grade's period.
+.PHONY: grade-bench
+
+grade-bench: eco2-src
+	@start=$$SECONDS; $(MAKE) --no-print-directory -C $(ECO2_SRC) -f tb/bench.mk bench \
+	    BENCH_DIR=$(abspath $(BUILD))/bench BENCH_RTL="$(abspath $(COMMON_RTL) $(PART_RTL) $(TOP_RTL))" \
+	    BENCH_MODELS="$(BENCH_MODELS) $(abspath $(GRADE_MODELS))" BENCH_PERIOD=$(GRADE_PERIOD) \
+	    > $(BUILD)/bench.log 2>&1; status=$$?; \
+	    cat $(BUILD)/bench.log; echo "grade-bench: $$((SECONDS - start)) s, exit $$status"; exit $$status
+
+# The unit benches of release 1.1, with both ECO patch sets, judge the
+# grade's units wherever the grade keeps a unit's latency. The MAC array
+# runs at the lane count of the design, 8, and at the benches' own 16.
+UNIT_DIR     := $(BUILD)/unit
+UNIT_BENCHES := $(sort $(wildcard $(ECO2_SRC)/tb/unit/tb_*.sv))
+UNIT_RUNS    := $(patsubst tb_%.sv,%,$(notdir $(UNIT_BENCHES))) epn_mac_array:-GLANES=8
+UNIT_SOURCES := $(COMMON_RTL) $(PART_RTL) $(TOP_RTL) $(BENCH_MODELS) $(GRADE_MODELS)
+
+.PHONY: unit-benches
+
+unit-benches: eco2-src
+	@rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)
+	@passed=0; failed=0; \
+	for run in $(patsubst tb_%.sv,%,$(notdir $(wildcard $(ECO2_SRC)/tb/unit/tb_*.sv))) epn_mac_array:-GLANES=8; do \
+	    unit=$${run%%:*}; option=$$(echo "$$run" | sed -n 's/^[^:]*://p'); name=$$unit$${option:+_lanes8}; \
+	    folder=$(UNIT_DIR)/$$name; mkdir -p $$folder; \
+	    if verilator --binary --timing -j 4 -Wno-fatal --top-module tb_$$unit $$option -Mdir $$folder/obj -o unit \
+	           $(ECO2_SRC)/tb/unit/tb_$$unit.sv $(UNIT_SOURCES) > $$folder/build.log 2>&1 \
+	       && $$folder/obj/unit > $$folder/run.log 2>&1 && grep -q "^PASS" $$folder/run.log \
+	       && ! grep -q "^FAIL\|^ERROR" $$folder/run.log; then \
+	        passed=$$((passed + 1)); echo "PASS  $$name"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL  $$name  $$folder"; \
+	        grep -h -m 3 "^FAIL\|^ERROR\|%Error" $$folder/build.log $$folder/run.log | sed 's/^/      /'; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 endif
+
+# ----------------------------------------------------------------------------
+# Setup failures by path family
+# ----------------------------------------------------------------------------
+# Setup at SS in func mode, with the worst path of every endpoint sorted
+# into families. The table lists failures without failing on them, because
+# it measures a design against a grade that it has not met yet.
+FAMILY_DIR     := $(FLAT_DIR)/families
+FAMILY_BAD_DIR := $(FLAT_DIR)/families_bad
+
+.PHONY: path-families path-families-bad
+
+path-families: $(FLAT_INPUTS)
+	@mkdir -p $(FAMILY_DIR)
+	@$(call flat_run,scripts/path_families.tcl,SS,$(FAMILY_DIR)/func_SS.log,SIGNOFF_MODE=func \
+	    FAMILY_REPORT_DIR=$(FAMILY_DIR)) || { tail -20 $(FAMILY_DIR)/func_SS.log; exit 1; }
+	@grep "^path_families: " $(FAMILY_DIR)/func_SS.log | grep -v "^path_families: \(epn_\|every\|done\)"
+
+# The table must fail on a missing netlist.
+path-families-bad: $(FLAT_INPUTS)
+	@mkdir -p $(FAMILY_BAD_DIR)
+	! $(call flat_run,scripts/path_families.tcl,SS,$(FAMILY_BAD_DIR)/missing.log,SIGNOFF_MODE=func \
+	    FAMILY_REPORT_DIR=$(FAMILY_BAD_DIR) FLAT_PART_NETLIST=$(FAMILY_BAD_DIR)/missing.v)
+	grep -q "FAIL missing input: partition netlist" $(FAMILY_BAD_DIR)/missing.log
+	@grep -h "FAIL" $(FAMILY_BAD_DIR)/missing.log
+	@echo "path-families-bad: the table failed on a missing netlist, as it must"
+
+# ----------------------------------------------------------------------------
+# Spare cluster reach
+# ----------------------------------------------------------------------------
+# For the 833 ps grade: make fast-spare-reach and make fast-spare-reach-bad.
+# Both read the placed DEFs by default, SPARE_REACH_STAGE=final for the
+# routed ones.
+SPARE_REACH_DIR     := $(BUILD)/spare_reach
+SPARE_REACH_BAD_DIR := $(BUILD)/spare_reach_bad
+SPARE_REACH_STAGE   ?= 2_place
+SPARE_REACH_LIMIT   ?= 40
+SPARE_REACH_PART    := $(PART_DIR)/$(SPARE_REACH_STAGE).def
+SPARE_REACH_TOP     := $(TOP_DIR)/$(SPARE_REACH_STAGE).def
+SPARE_REACH_TOP_ARGS = --extra-lef $(VIEWS_DIR)/epn_part.lef --id-pairs 32
+
+# The place stages of the grade read the spare scripts as well.
+ifeq ($(GRADE),fast)
+$(PART_DIR)/2_place.odb: $(call stamp,flow/part/spares.tcl)
+$(TOP_DIR)/2_place.odb:  $(call stamp,flow/top/spares.tcl)
+endif
+
+# $(call spare_reach,DEF,LOG,ARGUMENTS)
+spare_reach = python3 scripts/spare_reach.py --def $(1) --limit $(SPARE_REACH_LIMIT) $(3) > $(2) 2>&1
+
+.PHONY: spare-reach spare-reach-bad spare-reach-grade
+
+spare-reach-grade:
+	@[ "$(SPARE_LAYOUT)" = spread ] || { echo "spare-reach: only the 833 ps grade spreads its spares, use make fast-spare-reach"; exit 1; }
+
+spare-reach: spare-reach-grade
+	@mkdir -p $(SPARE_REACH_DIR)
+	@status=0; \
+	$(call spare_reach,$(SPARE_REACH_PART),$(SPARE_REACH_DIR)/part.log) || status=1; cat $(SPARE_REACH_DIR)/part.log; \
+	$(call spare_reach,$(SPARE_REACH_TOP),$(SPARE_REACH_DIR)/top.log,$(SPARE_REACH_TOP_ARGS)) || status=1; \
+	    cat $(SPARE_REACH_DIR)/top.log; exit $$status
+
+# The report must fail at both levels on a missing DEF, on one without
+# spares, on a cluster without its tie cell and on a limit that the layout
+# cannot meet, and at the top on an ID tie pair pulled apart.
+spare-reach-bad: spare-reach-grade
+	@rm -rf $(SPARE_REACH_BAD_DIR) && mkdir -p $(SPARE_REACH_BAD_DIR)
+	! $(call spare_reach,$(SPARE_REACH_BAD_DIR)/missing.def,$(SPARE_REACH_BAD_DIR)/missing.log)
+	grep -q "FAIL no DEF at $(SPARE_REACH_BAD_DIR)/missing.def" $(SPARE_REACH_BAD_DIR)/missing.log
+	@for level in part top; do \
+	    def=$$([ $$level = part ] && echo $(SPARE_REACH_PART) || echo $(SPARE_REACH_TOP)); \
+	    args=$$([ $$level = part ] || echo "$(SPARE_REACH_TOP_ARGS)"); \
+	    bad=$(SPARE_REACH_BAD_DIR)/$$level; \
+	    [ -f $$def ] || { echo "spare-reach-bad: FAIL no DEF at $$def"; exit 1; }; \
+	    sed 's/^\( *- \)spare_/\1extra_/' $$def > $$bad.no_spares.def; \
+	    ! $(call spare_reach,$$bad.no_spares.def,$$bad.no_spares.log,$$args) || exit 1; \
+	    grep -q "FAIL no spare_\* instance in" $$bad.no_spares.log || exit 1; \
+	    sed 's/\bspare_tie_0\b/extra_tie_0/g' $$def > $$bad.no_tie.def; \
+	    ! $(call spare_reach,$$bad.no_tie.def,$$bad.no_tie.log,$$args) || exit 1; \
+	    grep -q "FAIL cluster net spare_low_0 has 0 tie cells" $$bad.no_tie.log || exit 1; \
+	    ! $(call spare_reach,$$def,$$bad.limit.log,$$args --limit 5) || exit 1; \
+	    grep -q "FAIL cell .* um from the nearest spare cluster, over 5.0 um" $$bad.limit.log || exit 1; \
+	done
+	sed '/u_id_tie\.g_bit\\*\[0\\*\]\.u_low /s/( [0-9-]* [0-9-]* )/( 1080 1080 )/' $(SPARE_REACH_TOP) \
+	    > $(SPARE_REACH_BAD_DIR)/top.pair.def
+	! $(call spare_reach,$(SPARE_REACH_BAD_DIR)/top.pair.def,$(SPARE_REACH_BAD_DIR)/top.pair.log,$(SPARE_REACH_TOP_ARGS))
+	grep -q "FAIL the ID tie cells of .*g_bit.*0.* are .* um apart" $(SPARE_REACH_BAD_DIR)/top.pair.log
+	@grep -h "FAIL" $(SPARE_REACH_BAD_DIR)/*.log
+	@echo "spare-reach-bad: the report failed on every bad input, as it must"
 
 # ============================================================================
 # RTL freeze
