@@ -56,3 +56,54 @@ define prove_partition
 endef
 comma := ,
 space := $(subst x,,x x)
+
+# ----------------------------------------------------------------------------
+# Equivalence from reset
+# ----------------------------------------------------------------------------
+# $(call prove_from_reset,FOLDER,TOP,GOLDEN,CANDIDATE,CLOCKS,RESETS,CONSTANTS,EXIT)
+# compares two RTL versions of TOP at its ports, from a reset that holds every
+# port of RESETS low for EQ_RESET_CYCLES ticks, with CONSTANTS held low. The
+# reset ports are free after that. eqcheck takes word cells on the golden side
+# only, so the candidate is lowered to Yosys gate cells, and its x bits (the
+# unreachable defaults of case selects) are read as 0. The run must end with
+# EXIT, 0 for equivalent or 1 for a difference. Any other exit fails, no
+# answer (2) included.
+EQ_RESET_CYCLES := 8
+EQ_RESET_WALL   := 3000
+EQ_LOWER        := yosys -q
+
+eq_quoted_list = [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))]
+eq_low_map     = {$(subst @, ,$(subst $(space),$(comma)@,$(foreach port,$(strip $(1)),$(port):@0)))}
+
+define prove_from_reset
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(EQ_REFERENCE) --top $(2) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIBS)) \
+	    --findings $(1)/in/golden.findings -o $(1)/in/golden.v $(3) > $(1)/golden.log 2>&1
+	$(EQ_REFERENCE) --top $(2) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIBS)) \
+	    --findings $(1)/in/candidate.findings -o $(1)/in/candidate_words.v $(4) > $(1)/candidate.log 2>&1
+	$(EQ_LOWER) -l $(1)/lower.log -p 'read_verilog -icells $(1)/in/candidate_words.v; hierarchy -top $(2); \
+	    techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $(1)/in/candidate.v'
+	{ echo "input_paths:"; \
+	  echo "  - ['in/golden.v', 'in/golden.v.boxes']"; \
+	  echo "  - ['in/candidate.v', 'in/candidate_words.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: $(call eq_quoted_list,$(CELL_LIBS) $(SRAM_LIBS))"; \
+	  echo "mode: reset"; \
+	  echo "coarse_cells: true"; \
+	  echo "fine_cells: both"; \
+	  echo "golden_x: free"; \
+	  echo "clock: $(call eq_quoted_list,$(5))"; \
+	  echo "reset: $(call eq_low_map,$(6))"; \
+	  echo "reset_cycles: $(EQ_RESET_CYCLES)"; \
+	  $(if $(strip $(7)),echo "constants: $(call eq_low_map,$(7))";) \
+	  $(if $(word 2,$(5)),echo "control_rule: off";) \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "budget_wall_s: $(EQ_RESET_WALL)"; \
+	} > $(1)/job.yaml
+	cd "$$(readlink -f $(1))" && $(EQCHECK) job.yaml > run.log 2>&1; status=$$?; \
+	    tail -1 run.log | tee verdict.txt; \
+	    [ $$status -eq $(8) ] || { rm -f verdict.txt; echo "exit $$status, not $(8)"; exit 1; }
+endef
