@@ -2180,6 +2180,79 @@ eco2-signoff-checks:
 	exit $$status
 
 # ============================================================================
+# Surviving mutants of the release 1.1 top draw
+# ============================================================================
+# Each survivor is applied to a copy of the RTL with both patch sets. Top 21
+# is proved equal to the unmutated register file at its ports from reset.
+# Top 23 is proved in two parts. At the top, a reset of the compute side
+# lasts two edges and its start input is 0 from the second edge on. In the
+# compute side, start_pin reaches nothing while rst_n is low. Each bad input
+# breaks one of these and must fail.
+SURVIVORS_DIR := build/survivors
+SURVIVOR_UNIT := rtl/top/epn_reg_file.v
+SURVIVOR_TOP  := $(sort $(wildcard rtl/common/*.v rtl/part/*.v rtl/top/*.v))
+SURVIVOR_PART := $(sort $(wildcard rtl/common/*.v rtl/part/*.v))
+SURVIVOR_SBY  := tb/probe/kit_boxes.v tb/probe/formal_statements.sv tb/probe/start_pin_check.sv
+
+# $(call survivor_copy,NAME,PATCHES) applies the patches to a copy of the RTL.
+define survivor_copy
+	rm -rf $(SURVIVORS_DIR)/$(1) && mkdir -p $(SURVIVORS_DIR)/$(1)
+	cp -r $(ECO2_SRC)/rtl $(SURVIVORS_DIR)/$(1)/
+	for patch in $(2); do \
+	    patch -p1 -s -N --fuzz=0 --no-backup-if-mismatch -d $(SURVIVORS_DIR)/$(1) < $$patch || exit 1; \
+	done
+endef
+
+# $(call survivor_unit,NAME,EXIT) compares the register file with its copy.
+survivor_unit = $(call prove_from_reset,$(SURVIVORS_DIR)/$(1)/equivalence,epn_reg_file,$(ECO2_SRC)/$(SURVIVOR_UNIT),$(SURVIVORS_DIR)/$(1)/$(SURVIVOR_UNIT),clk,rst_n,,$(2))
+
+# $(call survivor_reset_order,NAME,STATUS) proves the reset order at the top,
+# where STATUS is the status the run must end with, PASS or FAIL.
+define survivor_reset_order
+	rm -rf $(SURVIVORS_DIR)/$(1)/reset_order && mkdir -p $(SURVIVORS_DIR)/$(1)/reset_order
+	{ sed 's#@SOURCES@#$(notdir $(SURVIVOR_TOP))#' tb/probe/start_pin.sby; \
+	  printf '%s\n' $(abspath $(SURVIVOR_SBY) $(addprefix $(SURVIVORS_DIR)/$(1)/,$(SURVIVOR_TOP))); \
+	} > $(SURVIVORS_DIR)/$(1)/reset_order/start_pin.sby
+	(cd $(SURVIVORS_DIR)/$(1)/reset_order && timeout 600 sby -f start_pin.sby > sby.log 2>&1); \
+	    tail -1 $(SURVIVORS_DIR)/$(1)/reset_order/sby.log; \
+	    grep -q 'DONE ($(2),' $(SURVIVORS_DIR)/$(1)/reset_order/sby.log
+	grep 'failed assertion' $(SURVIVORS_DIR)/$(1)/reset_order/sby.log | head -1 | cut -c1-160 || true
+endef
+
+# $(call survivor_cone,NAME,RESULT) checks the fan-out of start_pin in reset.
+# RESULT is none, or sinks where the check must find a register it reaches.
+define survivor_cone
+	sed 's#@SOURCES@#$(addprefix $(SURVIVORS_DIR)/$(1)/,$(SURVIVOR_PART))#' tb/probe/start_pin_cone.ys \
+	    > $(SURVIVORS_DIR)/$(1)/start_pin_cone.ys
+	yosys -q -l $(SURVIVORS_DIR)/$(1)/start_pin_cone.log $(SURVIVORS_DIR)/$(1)/start_pin_cone.ys \
+	    > /dev/null 2>&1; status=$$?; \
+	    if [ $(2) = none ]; then [ $$status -eq 0 ]; \
+	    else [ $$status -ne 0 ] && grep -q 'selection is not empty: @sinks' $(SURVIVORS_DIR)/$(1)/start_pin_cone.log; fi
+	grep 'objects\.$$' $(SURVIVORS_DIR)/$(1)/start_pin_cone.log | paste -sd ' '
+endef
+
+.PHONY: review-survivors review-survivors-bad
+
+review-survivors: eco2-src
+	$(call survivor_copy,top21,tb/probe/top21.patch)
+	$(call survivor_unit,top21,0)
+	$(call survivor_copy,top23,tb/probe/top23.patch)
+	$(call survivor_reset_order,top23,PASS)
+	$(call survivor_cone,top23,none)
+	@echo "review-survivors: top 21 equal from reset, top 23 reset order and fan-out proved"
+
+# Bad inputs: bit 10 of HEIGHT's reset value, the partition's reset register
+# bypassed, and the sequencer's reset branch loading active from start.
+review-survivors-bad: eco2-src
+	$(call survivor_copy,top21_bad,tb/probe/top21_bad.patch)
+	$(call survivor_unit,top21_bad,1)
+	$(call survivor_copy,reset_order_bad,tb/probe/top23.patch tb/probe/reset_order_bad.patch)
+	$(call survivor_reset_order,reset_order_bad,FAIL)
+	$(call survivor_copy,start_cone_bad,tb/probe/top23.patch tb/probe/start_cone_bad.patch)
+	$(call survivor_cone,start_cone_bad,sinks)
+	@echo "review-survivors-bad: every check failed on its bad input, as it must"
+
+# ============================================================================
 # 833 ps grade
 # ============================================================================
 # make fast-TARGET makes TARGET of the 833 ps grade, for example make

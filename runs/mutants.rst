@@ -181,3 +181,134 @@ or proved. No port-level test can tell either from the design if the
 reasoning holds, so no run was added for them, and they stay listed as
 survivors.
 
+
+8. Survivors of the release 1.1 top draw
+=========================================
+
+Both survivors of section 7 were applied by hand to copies of the RTL with
+both patch sets, from the changes that the mutant check's report of the
+release run gives for them:
+
+.. code-block:: text
+
+   21,all,survived,,"../clean5_build/eco2/src/rtl/top/epn_reg_file.v:115: bit 10 of a constant
+   inverted in 'if (!rst_n) begin', in the logic of u_regs.rows_left (Yosys's $mux, pin A, bit 10 of 12)"
+   23,all,survived,,"../clean5_build/eco2/src/rtl/part/epn_compute.v:76: u_part0.u_compute.
+   u_layer_output.u_requant.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of
+   u_part0.u_compute.start_pin"
+
+In the copy of top 21, ``rows_left`` resets to 12'h400. The check mutates the
+flattened design, so top 23 is in partition 0 alone. Its copy gives
+``epn_compute`` and ``epn_part`` a parameter ``START_RESET``, which only
+``u_part0`` sets to 0, and ``start_pin`` then loads ``start`` in reset as
+well. The patches are ``tb/probe/top21.patch`` and ``tb/probe/top23.patch``.
+
+8.1 Port tests
+--------------
+
+No run was added. For top 21 the proof of section 8.2 covers every input
+sequence at the register file's ports. For top 23, reading the RTL found one
+sequence in which the mutant's register differs from the design's: a START
+executed on the clk edge at which the spine's reset register falls, two
+edges after ``rst_n`` falls. The compute side then enters reset with
+``start`` at 1, and the mutant's ``start_pin`` holds 1 for one cycle inside
+the reset. The finding of section 7 is therefore not exact, because the
+register's input is 0 only from the second edge of a reset on. Whether that
+cycle reaches anything was settled by proof, not by a run.
+
+8.2 Top 21
+----------
+
+The equivalence tool proved the register file with the mutant equal to the
+unmutated one at every port, from a reset of 8 clk cycles on ``rst_n``, with
+registers matched freely. After that reset ``rst_n`` and every other input
+are free, so later resets of any length are covered. A two-register example
+whose difference needs a second reset was found different in the same mode,
+which confirms that reading. The run takes about 5 s. This is a
+proof.
+
+8.3 Top 23
+----------
+
+The equivalence tool was first run on the whole top, the mutant against the
+design, from a reset of 8 cycles on ``rst_n`` and ``hresetn`` with
+``test_mode`` and ``scan_en`` held at 0. It gave no answer within its budget
+of 1,500 s at four threads (about 47,600 register bits and 624 output bits
+on each side), which is not a pass. The proof was then split into the two parts
+below.
+
+=================  ==========================  =====================================  ===========
+Part               Design read                 Claim                                  Result
+=================  ==========================  =====================================  ===========
+Reset order        ``epn_top`` with both       In every partition, a reset of the     proved by
+                   patch sets, every unit off  compute side lasts at least two clk    PDR in SBY,
+                   the reset path cut to free  edges, and from its second edge on     0.1 s
+                   outputs                     ``start`` is 0. Assumed: ``rst_n``
+                                               low for the first 8 cycles and
+                                               ``test_mode`` at 0. Checked from the
+                                               third edge after power-up.
+Fan-out in reset   ``epn_compute`` of the      With ``rst_n`` tied low, the logic     proved by
+                   mutant copy, with           folded and every register kept,        Yosys, 0
+                   ``START_RESET`` at 0        ``start_pin`` reaches no register,     sinks, 0
+                                               memory, clock gate, SRAM or output     outputs
+=================  ==========================  =====================================  ===========
+
+Together they make top 23 unobservable in functional mode. The mutant and the
+design differ only in the value that ``start_pin`` loads on an edge at which
+the compute side's ``rst_n`` is low and ``start`` is 1. By the first part
+that is the first edge of a reset, and the next edge is in reset as well. The
+value is therefore held only while ``rst_n`` is low, where the second part
+shows that it reaches nothing, and on that next edge both load 0. From then on
+the two states are equal, so no port can tell them apart. This is a proof.
+
+Note that the reset synchronizers' asynchronous clear is modelled at clock
+steps, and that ``hclk`` has no part in the compute side's reset. In shift
+mode ``test_mode`` bypasses the synchronizers, a reset of one edge becomes
+possible and the mutant could start partition 0 alone, so the claim holds for
+functional mode only, as the interface's minimum reset lengths do
+(Coppermine-EPN Interface Specification, section 5.8).
+
+8.4 Bad inputs
+--------------
+
+Each check was seen to fail on a copy of the RTL with one change, as listed
+below.
+
+=================  ==============================================  ========================================
+Check              Bad input                                       Result
+=================  ==============================================  ========================================
+Top 21             bit 10 of HEIGHT's reset value inverted, a      difference found at the ports
+                   register that the host reads
+Reset order        the partition's reset register bypassed, so     second claim fails in all four
+                   the partition enters reset one edge before the  partitions, first at step 16
+                   spine
+Fan-out in reset   the sequencer's reset branch loads ``active``   ``u_sequencer.active`` reached
+                   from ``start``
+=================  ==============================================  ========================================
+
+The reset order run on its bad input ended with:
+
+.. code-block:: text
+
+   SBY [start_pin] summary:   failed assertion epn_top.u_part0.u_start_pin_check.u_start_clear._witness_.check_1
+   at formal_statements.sv:12.27-12.42 step 16
+   SBY [start_pin] DONE (FAIL, rc=2)
+
+The commands are listed below. They apply their patches to copies of
+``build/eco2/src`` under ``build/survivors``, and take about 9 s and 5 s.
+
+.. code-block:: text
+
+   make eco2-src
+   make review-survivors
+   make review-survivors-bad
+
+8.5 Not checked
+---------------
+
+No port-level run was written, and the START on the edge of a reset was found
+by reading the RTL, not simulated. The equivalence run of the whole top gave
+no answer, and it is not part of the commands. The proofs read the RTL, not a
+netlist, and shift mode is outside them. The mutant check was not run again,
+because the draw and its seed are unchanged, so both mutants still count as
+survivors there, now proved equivalent.
