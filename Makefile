@@ -457,14 +457,42 @@ function-part: $(GRADE_DESIGNS)
 	signoff run signoff/epn_part$(GRADE_SUFFIX).toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/function_part
 
+FUNCTION_TOP_CHECKS ?= lock,design,bench,mutants,coverage
+
 function-top: $(GRADE_DESIGNS)
-	signoff run signoff/epn_top$(GRADE_SUFFIX).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	signoff run signoff/epn_top$(GRADE_SUFFIX).toml --only $(FUNCTION_TOP_CHECKS) -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/function_top
+
+# The lock check of every configuration.
+SIGNOFF_CONFIGS := $(filter-out %.limits.toml,$(sort $(wildcard signoff/*.toml)))
+
+.PHONY: lock-all
+
+lock-all:
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    signoff run $$config --only lock --out build/lock/$$name > build/lock_$$name.log 2>&1 || status=1; \
+	    grep -q '^PASS  lock' build/lock_$$name.log || status=1; \
+	    echo "$$(grep -h '^PASS  lock\|^FAIL  lock' build/lock_$$name.log || echo 'FAIL  lock, no verdict')  $$name"; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-ci: model-test cases-check function-top function-part ci-part top-views ci-top
+# The 833 ps grade, the newest, runs its function checks and its flow
+# through placement at both levels. The 943 ps grade, whose RTL is frozen,
+# runs its bench and coverage; its mutant draw is recorded in runs/.
+ci: model-test cases-check lock-all ci-frozen ci-fast
+
+.PHONY: ci-frozen ci-fast
+
+ci-frozen:
+	@$(MAKE) --no-print-directory function-part function-top FUNCTION_TOP_CHECKS=lock,design,bench,coverage
+
+ci-fast:
+	@$(MAKE) --no-print-directory GRADE=fast function-top function-part ci-part top-views ci-top
 
 # ============================================================================
 # Scan shift simulation
@@ -2293,8 +2321,6 @@ grade-bench: eco2-src
 # grade's units wherever the grade keeps a unit's latency. The MAC array
 # runs at the lane count of the design, 8, and at the benches' own 16.
 UNIT_DIR     := $(BUILD)/unit
-UNIT_BENCHES := $(sort $(wildcard $(ECO2_SRC)/tb/unit/tb_*.sv))
-UNIT_RUNS    := $(patsubst tb_%.sv,%,$(notdir $(UNIT_BENCHES))) epn_mac_array:-GLANES=8
 UNIT_SOURCES := $(COMMON_RTL) $(PART_RTL) $(TOP_RTL) $(BENCH_MODELS) $(GRADE_MODELS)
 
 .PHONY: unit-benches
