@@ -1257,8 +1257,6 @@ signoff-step-%:
 	@start=$$SECONDS; $(MAKE) --no-print-directory $* > $(SIGNOFF_STEP_DIR)/$*.log 2>&1; status=$$?; \
 	    cat $(SIGNOFF_STEP_DIR)/$*.log; echo "signoff: $* took $$((SECONDS - start)) s, exit $$status"; exit $$status
 
-signoff: signoff-1.1
-
 signoff-1.1:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; start=$$SECONDS; \
@@ -1267,7 +1265,7 @@ signoff-1.1:
 	$(MAKE) --no-print-directory -k -j 3 $(addprefix signoff-step-,$(SIGNOFF_PARTS)) || status=1; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_TOP_RUNS) $(addprefix signoff-step-,$(SIGNOFF_TOPS)) || status=1; \
 	for step in $(SIGNOFF_FOLLOWING); do \
-	    $(MAKE) --no-print-directory signoff-step-$$step || status=1; \
+	    $(MAKE) --no-print-directory signoff-step-$$step HANDOFF_SETS="frozen eco eco2" || status=1; \
 	done; \
 	echo "signoff: all steps took $$((SECONDS - start)) s, exit $$status"; \
 	exit $$status
@@ -2342,7 +2340,58 @@ unit-benches: eco2-src
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The project's checks on the grade's routed layouts, with the sign-off
+# command's parasitics, and its benches. Each runs even when an earlier one
+# failed, and the target fails if any did.
+.PHONY: grade-signoff-checks grade-slot-latency
+
+grade-slot-latency: grade-bench
+	@$(call slot_latency,$(BUILD)/bench/logs/test=workload.log,$(BUILD)/bench/latency.log); \
+	    status=$$?; cat $(BUILD)/bench/latency.log; exit $$status
+
+grade-signoff-checks:
+	@status=0; \
+	for check in part-check-routed part-check-routed-bad top-check-routed ir-drop-sum ir-drop-sum-bad; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory spare-reach spare-reach-bad SPARE_REACH_STAGE=final || status=1; \
+	for check in flat-timing clock-skew; do \
+	    $(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) || status=1; \
+	done; \
+	for check in vt-share gather-latency; do \
+	    $(MAKE) --no-print-directory $$check $(ROUTED_NETLISTS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory top-scan-sim-routed || status=1; \
+	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f tb/bench.mk -f $(CURDIR)/tools/sim.mk sim-xcheck \
+	    SIM_DIR=$(abspath $(BUILD))/xcheck BENCH_RTL="$(abspath $(COMMON_RTL) $(PART_RTL) $(TOP_RTL))" \
+	    BENCH_MODELS="$(BENCH_MODELS) $(abspath $(GRADE_MODELS))" BENCH_PERIOD=$(GRADE_PERIOD) || status=1; \
+	for check in grade-slot-latency unit-benches; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 endif
+
+# make signoff signs off the newest release, the 833 ps grade: its layouts
+# from the sources to GDS, the sign-off command on the partition and then
+# the top, the project's checks and the hand-off. One top runs at a time.
+SIGNOFF_FAST_LAYOUTS   := part-gds top-gds top-tree-views eco2-src grade-designs
+SIGNOFF_FAST_FOLLOWING := grade-signoff-checks handoff handoff-check handoff-check-bad
+
+.PHONY: grade-designs
+
+grade-designs: $(GRADE_DESIGNS)
+
+signoff:
+	@mkdir -p build/fast/signoff
+	@status=0; start=$$SECONDS; \
+	$(MAKE) --no-print-directory GRADE=fast $(SIGNOFF_FAST_LAYOUTS) || status=1; \
+	echo "signoff: layouts took $$((SECONDS - start)) s"; \
+	for step in signoff-part signoff-top $(SIGNOFF_FAST_FOLLOWING); do \
+	    $(MAKE) --no-print-directory GRADE=fast signoff-step-$$step || status=1; \
+	done; \
+	echo "signoff: all steps took $$((SECONDS - start)) s, exit $$status"; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Setup failures by path family
