@@ -1006,3 +1006,105 @@ The RTL is frozen at commit e56cdb5, its last change. The full pass of both
 levels through layout and sign-off called for no further change to it. A
 later change to the RTL needs a reason from a sign-off report, a review
 finding or a failing test, and its run record gives that reason.
+
+
+14 The 833 ps grade
+===================
+
+14.1 Targets
+------------
+
+The 833 ps grade (1.2 GHz) carries the function, interfaces, lane count and
+cycle counts of release 1.1, so it drops into the SoC in place of it. Its
+targets are those of the 943 ps grade, with the period and the clk port
+delays below. The port delays keep the share of the period that the 943 ps
+grade gives them (45%, 40% and 35%).
+
+=============================  ====================  ====================
+Item                           943 ps grade          833 ps grade
+=============================  ====================  ====================
+``clk`` period at SS           943 ps                833 ps
+Hyperprior ports               423 ps                374 ps
+Latent ports                   376 ps                332 ps
+rANS lane ports                329 ps                291 ps
+AHB-Lite ports                 1.0 ns                1.0 ns
+Partition port budget          566 ps outside        500 ps outside
+Scan ports in ``func``         94 ps                 83 ps
+SRAM power, 256x128 / 64x256   2.0 / 3.0 mW          2.26 / 3.40 mW
+Partition outline (limit)      26,830 um2            28,170 um2
+Top outline (limit)            146,200 um2           154,400 um2
+=============================  ====================  ====================
+
+The uncertainty (28 ps setup, 8 ps hold), the 5% OCV derates, the hclk and
+shift periods, the insertion and skew limits, the IR-drop shares, the SLVT
+limit, the utilization window and the channel width are those of the 943 ps
+grade. Slot to symbol stays at 6 cycles and the all-gather at 2, within
+their limits of 7 and 5. The grade keeps the outlines of release 1.1
+(214.152 x 125.280 um and 468.180 x 312.120 um), which hold its cells at the
+planned utilization, so it takes the same place in the SoC floorplan.
+
+The partition budget stays at 60% of the period outside and 40% inside. The
+timing of release 1.1 at 833 ps showed no failing path through a partition
+pin (833 ps Grade run record, section 1), so no re-split is needed.
+
+14.2 Sources
+------------
+
+Both grades are built from one source tree. The 833 ps grade takes each unit
+from ``rtl/fast`` where that folder has a file of the same name, and every
+other unit from the frozen sources, which it shares with the 943 ps grade
+unchanged. ``constraints/fast.sdc`` sets the grade's period and port delays
+and is read before each level's constraints. ``make GRADE=fast`` builds the
+grade under ``build/fast``, and ``make fast-TARGET`` is a short form.
+
+===========================  ===========================================================
+Unit in ``rtl/fast``         Change against the frozen unit
+===========================  ===========================================================
+``epn_requant.v``            both ECO patch sets of release 1.1 folded in, and both
+                             rounding increments registered beside the product
+``epn_mean_round.v``         the mean-rounding ECO of release 1.1 folded in
+``epn_mac_array.v``          a copy of the product stage's valid, first and last
+                             signals in each row
+``epn_ahb_slave.v``          ID read from ``epn_id_tie``
+``epn_id_tie.v``             new: one tie-high and one tie-low cell for each ID bit
+===========================  ===========================================================
+
+No unit of the grade changes its latency, so the unit benches of release 1.1
+judge the grade's units as they stand, and the top-level bench of release 1.1
+judges the grade at the ports.
+
+14.3 Scan and flop budgets
+--------------------------
+
+The top keeps release 1.1's 172 scan chains. At 300 flops a chain, the
+budgets below follow. The grade's partition has 117 flops more than release
+1.1's, for the row copies of the MAC array and the registered rounding
+increments. A gather stage that did not fit the spine would go into the
+partitions' gather registers. The spare flops are outside the chains.
+
+=====================  ======  ================  ===================
+Level                  Chains  Flop budget       Synthesized flops
+=====================  ======  ================  ===================
+Partition              39      11,700 on clk     10,904
+Spine, clk             15      4,500             4,043
+Spine, hclk            1       300               131
+=====================  ======  ================  ===================
+
+14.4 Spares and identification
+------------------------------
+
+The grade's base layers are laid out for metal-only changes. The partition's
+200 spares stand in 12 clusters on a grid over its standard-cell area, and the
+spine has 46 clusters of one spare of each kind, so that no standard cell of
+either level lies more than 40 um from a cluster. Each cluster holds NAND2,
+NOR2, INV, AO22 (for a two-input multiplexer, which the kit lacks), DFF and
+BUFx4 cells, with a tie-low cell of its own for their inputs. The spare flops
+are clocked by ``clk``.
+
+Each bit of the ID register is driven by a tie cell, and each bit has a
+tie-high and a tie-low cell placed side by side, one of which drives the bit.
+A metal-only change moves the bit's net to the other cell, so a later
+revision of the grade can give itself a new ID. The grade's ID is that of
+release 1.1, 0x4550_4E01, as the register map requires. Software tells the
+grades apart by the ID of a later revision and by the SoC's own
+identification (Coppermine-EPN Integration Notes, section 11).

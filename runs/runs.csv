@@ -66,3 +66,10 @@ part_eco2_ao22,detailed route,-99.5,-10652.4,6.6,0,0,18949
 part_eco2_ao22_nand,detailed route,30.7,0.0,6.6,0,0,18949
 part_eco2_signoff,sign-off,40.0,0.0,5.3,0,0,18949
 top_eco2_signoff,sign-off,29.7,0.0,8.2,0,0,111314
+fast_part_place_r1,global placement,17.6,0.0,,,,
+fast_part_place_r2,global placement,46.5,0.0,,,,18461
+fast_part_cts_r2,clock tree,21.3,0.0,5.0,,,
+fast_part_route_r2,detailed route,10.9,0.0,6.3,0,0,19137
+fast_top_place_r2,global placement,64.5,0.0,,,,110566
+fast_top_cts_r2,clock tree,12.4,0.0,5.3,,,
+fast_top_route_r2,detailed route,31.1,0.0,9.6,0,0,111693
