@@ -312,3 +312,24 @@ no answer, and it is not part of the commands. The proofs read the RTL, not a
 netlist, and shift mode is outside them. The mutant check was not run again,
 because the draw and its seed are unchanged, so both mutants still count as
 survivors there, now proved equivalent.
+
+
+9. The 833 ps grade's draw
+==========================
+
+The top configuration of the 833 ps grade draws its mutants over the grade's
+own RTL (``make fast-function-top``, 1,006 s at four threads). It caught 29 of
+30 and 20 of 20 in control logic, each above its bar, and set one mutant
+aside by rule and drew another in its place. The one survivor is the same
+change as top 23 of release 1.1's draw, the synchronous reset of partition
+0's ``start_pin`` register held inactive in ``epn_compute``, a unit that the
+grade shares unchanged with release 1.1. Section 8 proves it unobservable at
+the ports.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1006 s
+   all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   survivor 23 (all): rtl/part/epn_compute.v:76: u_part0.u_compute.u_layer_output.u_requant.rst_n
+   stuck at 1 in 'if (!rst_n) begin', in the logic of u_part0.u_compute.start_pin
