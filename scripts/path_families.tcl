@@ -202,15 +202,15 @@ dict for {end path_end} $worst_of {
     set slack  [get_property $path_end slack]
     set family [family_of [get_property $path_end startpoint] [get_property $path_end endpoint]]
     dict incr count $family
+    if {![dict exists $worst $family] || $slack < [dict get $worst $family]} {
+        dict set worst $family $slack
+        dict set example $family $path_end
+    }
     if {$slack >= 0} continue
 
     incr failing_total
     dict incr failing $family
     puts $listing [format "%10.1f  %-27s %s -> %s" $slack $family [get_full_name [get_property $path_end startpoint]] $end]
-    if {![dict exists $worst $family] || $slack < [dict get $worst $family]} {
-        dict set worst $family $slack
-        dict set example $family $path_end
-    }
     if {$family eq "other"} {
         set group [register_group $end]
         dict incr other_count $group
@@ -231,8 +231,13 @@ set header [format "%-27s %10s %8s %9s %9s  %s" family "worst ps" failing endpoi
 puts $table $header
 puts "$check: $header"
 foreach family $families {
-    if {[dict get $failing $family] == 0} {
+    if {![dict exists $worst $family]} {
         set line [format "%-27s %10s %8d %9d %9s  %s" $family - 0 [dict get $count $family] - -]
+    } elseif {[dict get $failing $family] == 0} {
+        set path_end [dict get $example $family]
+        set line [format "%-27s %10.1f %8d %9d %9s  %s -> %s" $family [dict get $worst $family] \
+            0 [dict get $count $family] - \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
     } else {
         set path_end [dict get $example $family]
         lassign [path_depth $path_end] cells buffers
