@@ -46,6 +46,21 @@ epn_part_eco2,setup_slack_ns,0.04001
 epn_part_eco2,synth_cells,30640
 epn_part_eco2,timed_endpoints,47248
 epn_part_eco2,wire_length_um,500506
+epn_part_fast,bench_anchor_cycles,512
+epn_part_fast,bench_nonanchor_cycles,800
+epn_part_fast,bench_slot_latency_cycles,6
+epn_part_fast,cell_area_um2,7208.26
+epn_part_fast,core_area_um2,26585.8
+epn_part_fast,die_area_um2,26829
+epn_part_fast,excepted_endpoints,0
+epn_part_fast,exceptions,4
+epn_part_fast,hold_slack_ns,0.006128
+epn_part_fast,period_ns,0.833
+epn_part_fast,power_mw,61.5076
+epn_part_fast,setup_slack_ns,0.010939
+epn_part_fast,synth_cells,30796
+epn_part_fast,timed_endpoints,47716
+epn_part_fast,wire_length_um,477013
 epn_top,bench_anchor_cycles,512
 epn_top,bench_nonanchor_cycles,800
 epn_top,bench_slot_latency_cycles,6
