@@ -107,3 +107,48 @@ define prove_from_reset
 	    tail -1 run.log | tee verdict.txt; \
 	    [ $$status -eq $(8) ] || { rm -f verdict.txt; echo "exit $$status, not $(8)"; exit 1; }
 endef
+
+# ----------------------------------------------------------------------------
+# Equivalence of the top
+# ----------------------------------------------------------------------------
+# $(call prove_top,FOLDER,RTL,NETLIST,EXIT) proves the top's netlist against
+# the RTL, with the partition copies as black boxes compared at their pins
+# and scan held off. Both clocks count, so the pulse rule is off. The RTL
+# ties the spine's scan_out bits low while the chains drive them, so the port
+# is taken off the reference, and the copy of the netlist keeps it as a wire.
+# The run must end with EXIT, 0 for equivalent or 1 for a difference, whose
+# first port is added to the verdict. Any other exit fails.
+# The synthesis stages are not given as hints: they hold the constants of
+# the value that was synthesized, and with them the proof of a placed
+# netlist whose ID had changed ended without an answer (exit 2), where it
+# passed in seconds without them.
+EQ_TOP_WALL := 1200
+
+define prove_top
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(EQ_REFERENCE) --top epn_top $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIBS)) --blackbox epn_part \
+	    --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(2) > $(1)/reference.log 2>&1
+	sed -z -e 's/,\n *scan_out);/);/' -e 's/, *scan_out);/);/' -e 's/\n *scan_out,\n/\n/' \
+	    -e 's/\n *output \[\([0-9]*\):0\] scan_out;/\n wire [\1:0] scan_out;/' $(3) > $(1)/in/net.v
+	! grep -q '^ *output .* scan_out;' $(1)/in/net.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'epn_top'"; \
+	  echo "verilog_design2_top: 'epn_top'"; \
+	  echo "liberty_files: $(call eq_quoted_list,$(CELL_LIBS) $(SRAM_LIBS))"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $(call eq_quoted_list,clk hclk)"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "budget_wall_s: $(EQ_TOP_WALL)"; \
+	} > $(1)/job.yaml
+	cd "$$(readlink -f $(1))" && $(EQCHECK) job.yaml > run.log 2>&1; status=$$?; \
+	    tail -1 run.log | tee verdict.txt; grep -h -m 1 "Found difference for PO" eqcheck.log | tee -a verdict.txt; \
+	    [ $$status -eq $(4) ] || { rm -f verdict.txt; echo "exit $$status, not $(4)"; exit 1; }
+endef
