@@ -1277,20 +1277,25 @@ signoff-1.1:
 # that its sign-off runs judged: their GDS, their export of the judged DEF
 # and netlist, their extraction and the partition views. The ECO set reads
 # the folders below, and fails with the list of missing inputs until they
-# exist.
+# exist. Every path is written out rather than taken from PART_DIR or
+# SIGNOFF_OUT, because those point into build/fast under GRADE=fast, and a
+# set must read the same files under either grade. The fast set's grade
+# file is read before the level's constraints.
 HANDOFF_DIR     := build/handoff
-HANDOFF_SETS    ?= frozen eco eco2
+HANDOFF_SETS    ?= fast
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 
 HANDOFF_FROZEN_CONSTRAINTS  ?= constraints
-HANDOFF_FROZEN_PART_GDS     ?= $(PART_DIR)/final.gds
-HANDOFF_FROZEN_TOP_GDS      ?= $(TOP_DIR)/final.gds
-HANDOFF_FROZEN_VIEWS        ?= $(TREE_VIEWS_DIR)
-HANDOFF_FROZEN_PART_SIGNOFF ?= $(SIGNOFF_OUT)/epn_part
-HANDOFF_FROZEN_TOP_SIGNOFF  ?= $(SIGNOFF_OUT)/epn_top
+HANDOFF_FROZEN_GRADE_SDC    ?=
+HANDOFF_FROZEN_PART_GDS     ?= build/part/final.gds
+HANDOFF_FROZEN_TOP_GDS      ?= build/top/final.gds
+HANDOFF_FROZEN_VIEWS        ?= build/part_views
+HANDOFF_FROZEN_PART_SIGNOFF ?= build/signoff/epn_part
+HANDOFF_FROZEN_TOP_SIGNOFF  ?= build/signoff/epn_top
 
 HANDOFF_ECO_CONSTRAINTS     ?= constraints
+HANDOFF_ECO_GRADE_SDC       ?=
 HANDOFF_ECO_PART_GDS        ?= build/eco/part/final.gds
 HANDOFF_ECO_TOP_GDS         ?= build/eco/top/final.gds
 HANDOFF_ECO_VIEWS           ?= build/eco/part_views
@@ -1298,11 +1303,20 @@ HANDOFF_ECO_PART_SIGNOFF    ?= build/eco/signoff_part
 HANDOFF_ECO_TOP_SIGNOFF     ?= build/eco/signoff_top
 
 HANDOFF_ECO2_CONSTRAINTS    ?= constraints
+HANDOFF_ECO2_GRADE_SDC      ?=
 HANDOFF_ECO2_PART_GDS       ?= build/eco2/part/final.gds
 HANDOFF_ECO2_TOP_GDS        ?= build/eco2/top/final.gds
 HANDOFF_ECO2_VIEWS          ?= build/eco2/part_views
 HANDOFF_ECO2_PART_SIGNOFF   ?= build/eco2/signoff_part
 HANDOFF_ECO2_TOP_SIGNOFF    ?= build/eco2/signoff_top
+
+HANDOFF_FAST_CONSTRAINTS    ?= constraints
+HANDOFF_FAST_GRADE_SDC      ?= constraints/fast.sdc
+HANDOFF_FAST_PART_GDS       ?= build/fast/part/final.gds
+HANDOFF_FAST_TOP_GDS        ?= build/fast/top/final.gds
+HANDOFF_FAST_VIEWS          ?= build/fast/part_views
+HANDOFF_FAST_PART_SIGNOFF   ?= build/fast/signoff/epn_part
+HANDOFF_FAST_TOP_SIGNOFF    ?= build/fast/signoff/epn_top
 
 # Views of one set, relative to its folder. The table of the Coppermine-EPN
 # Integration Notes, section 1, must name the same files.
@@ -1331,6 +1345,7 @@ define handoff_set
 HANDOFF_$(2)_OUT      := $(HANDOFF_DIR)/$(1)
 HANDOFF_$(2)_PART_LAY := $$(HANDOFF_$(2)_PART_SIGNOFF)/layout
 HANDOFF_$(2)_TOP_LAY  := $$(HANDOFF_$(2)_TOP_SIGNOFF)/layout
+HANDOFF_$(2)_GRADE    := $$(addsuffix +,$$(HANDOFF_$(2)_GRADE_SDC))
 
 # View and source, in the order of HANDOFF_VIEWS.
 HANDOFF_$(2)_SOURCES := \
@@ -1341,11 +1356,11 @@ HANDOFF_$(2)_SOURCES := \
     $$(foreach corner,$$(HANDOFF_CORNERS),spef/epn_part_$$(corner).spef=$$(HANDOFF_$(2)_PART_SIGNOFF)/parasitics/$$(corner).spef) \
     $$(foreach corner,$$(HANDOFF_CORNERS),spef/epn_top_$$(corner).spef=$$(HANDOFF_$(2)_TOP_SIGNOFF)/parasitics/$$(corner).spef) \
     $$(foreach view,$$(filter sdc/epn_part_%,$$(HANDOFF_SDC)),\
-        $$(view)=$$(HANDOFF_$(2)_PART_LAY)/final.def+$$(HANDOFF_$(2)_CONSTRAINTS)/epn_part.sdc) \
+        $$(view)=$$(HANDOFF_$(2)_PART_LAY)/final.def+$$(HANDOFF_$(2)_GRADE)$$(HANDOFF_$(2)_CONSTRAINTS)/epn_part.sdc) \
     $$(foreach view,$$(filter sdc/epn_top_%,$$(HANDOFF_SDC)),\
-        $$(view)=$$(HANDOFF_$(2)_TOP_LAY)/final.def+$$(HANDOFF_$(2)_CONSTRAINTS)/epn_top.sdc) \
+        $$(view)=$$(HANDOFF_$(2)_TOP_LAY)/final.def+$$(HANDOFF_$(2)_GRADE)$$(HANDOFF_$(2)_CONSTRAINTS)/epn_top.sdc) \
     $$(foreach level,epn_part epn_top,$$(foreach mode,$$(HANDOFF_MODES),\
-        budgets/$$(level)_$$(mode).sdc=$$(HANDOFF_$(2)_CONSTRAINTS)/$$(level).sdc)) \
+        budgets/$$(level)_$$(mode).sdc=$$(HANDOFF_$(2)_GRADE)$$(HANDOFF_$(2)_CONSTRAINTS)/$$(level).sdc)) \
     pins/epn_part_pins.csv=$$(HANDOFF_$(2)_PART_LAY)/final.def pins/epn_top_pins.csv=$$(HANDOFF_$(2)_TOP_LAY)/final.def
 
 HANDOFF_$(2)_INPUTS := $$(call handoff_in,$$(sort $$(filter-out $$(HANDOFF_DIR)/%,$$(foreach pair,$$(HANDOFF_$(2)_SOURCES),\
@@ -1394,15 +1409,15 @@ $$(HANDOFF_$(2)_OUT)/pins/epn_top_pins.csv: $$(call handoff_in,$$(HANDOFF_$(2)_T
 $$(HANDOFF_$(2)_OUT)/sdc/epn_part_%.sdc: \
         $$(call handoff_in,$$(addprefix $$(HANDOFF_$(2)_PART_LAY)/,final.def final.v) $$(HANDOFF_$(2)_PART_SIGNOFF)/report.json \
             $$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF_$(2)_PART_SIGNOFF)/parasitics/$$(corner).spef)) \
-        $$(HANDOFF_$(2)_CONSTRAINTS)/epn_part.sdc $$(HANDOFF_SCRIPTS)
-	$$(call handoff_sdc,epn_part,$$*,$$(HANDOFF_$(2)_OUT),$$(HANDOFF_$(2)_PART_SIGNOFF),$$(HANDOFF_$(2)_VIEWS),$$(HANDOFF_$(2)_CONSTRAINTS))
+        $$(HANDOFF_$(2)_GRADE_SDC) $$(HANDOFF_$(2)_CONSTRAINTS)/epn_part.sdc $$(HANDOFF_SCRIPTS)
+	$$(call handoff_sdc,epn_part,$$*,$$(HANDOFF_$(2)_OUT),$$(HANDOFF_$(2)_PART_SIGNOFF),$$(HANDOFF_$(2)_VIEWS),$$(HANDOFF_$(2)_CONSTRAINTS),$$(HANDOFF_$(2)_GRADE_SDC))
 
 $$(HANDOFF_$(2)_OUT)/sdc/epn_top_%.sdc: \
         $$(call handoff_in,$$(addprefix $$(HANDOFF_$(2)_TOP_LAY)/,final.def final.v) $$(HANDOFF_$(2)_TOP_SIGNOFF)/report.json \
             $$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF_$(2)_TOP_SIGNOFF)/parasitics/$$(corner).spef \
                 $$(HANDOFF_$(2)_VIEWS)/epn_part_$$(corner).lib) $$(HANDOFF_$(2)_VIEWS)/epn_part.lef) \
-        $$(HANDOFF_$(2)_CONSTRAINTS)/epn_top.sdc $$(HANDOFF_SCRIPTS)
-	$$(call handoff_sdc,epn_top,$$*,$$(HANDOFF_$(2)_OUT),$$(HANDOFF_$(2)_TOP_SIGNOFF),$$(HANDOFF_$(2)_VIEWS),$$(HANDOFF_$(2)_CONSTRAINTS))
+        $$(HANDOFF_$(2)_GRADE_SDC) $$(HANDOFF_$(2)_CONSTRAINTS)/epn_top.sdc $$(HANDOFF_SCRIPTS)
+	$$(call handoff_sdc,epn_top,$$*,$$(HANDOFF_$(2)_OUT),$$(HANDOFF_$(2)_TOP_SIGNOFF),$$(HANDOFF_$(2)_VIEWS),$$(HANDOFF_$(2)_CONSTRAINTS),$$(HANDOFF_$(2)_GRADE_SDC))
 
 $$(HANDOFF_$(2)_OUT)/budgets/%.sdc: $$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF_$(2)_OUT)/sdc/%_$$(corner).sdc)
 	@mkdir -p $$(@D)
@@ -1433,13 +1448,14 @@ define handoff_judged
 	@mv $@.tmp $@
 endef
 
-# $(call handoff_sdc,LEVEL,MODE_CORNER,OUT,SIGNOFF,VIEWS,CONSTRAINTS) writes
-# one plain SDC and reads it back.
+# $(call handoff_sdc,LEVEL,MODE_CORNER,OUT,SIGNOFF,VIEWS,CONSTRAINTS,GRADE_SDC)
+# writes one plain SDC and reads it back. GRADE_SDC is always set, even
+# empty, so that the value that GRADE=fast exports never reaches another set.
 define handoff_sdc
 	@mkdir -p $(3)/sdc $(3)/logs
 	@mode_corner=$(2); mode=$${mode_corner%_*}; corner=$${mode_corner#*_}; \
-	PLAIN_LEVEL=$(1) PLAIN_MODE=$$mode PLAIN_CORNER=$$corner PLAIN_DEF=$(4)/layout/final.def PLAIN_SDC=$(6)/$(1).sdc \
-	    PLAIN_SDC_NAME="constraints/$(1).sdc, SHA-256 $$(sha256sum $(6)/$(1).sdc | cut -c1-12)" \
+	GRADE_SDC=$(7) PLAIN_LEVEL=$(1) PLAIN_MODE=$$mode PLAIN_CORNER=$$corner PLAIN_DEF=$(4)/layout/final.def PLAIN_SDC=$(6)/$(1).sdc \
+	    PLAIN_SDC_NAME="$(if $(7),$(7)$(comma) SHA-256 $$(sha256sum $(7) | cut -c1-12)$(comma) and )constraints/$(1).sdc, SHA-256 $$(sha256sum $(6)/$(1).sdc | cut -c1-12)" \
 	    PLAIN_SPEF=$(4)/parasitics/$$corner.spef PLAIN_VIEWS=$(5) PLAIN_OUT=$(3)/sdc/$(1)_$(2).sdc \
 	    PLAIN_BUDGETS=$(3)/logs/$(1)_$${mode}_$${corner}.budgets.sdc PLAIN_RECORD=$(3)/logs/$(1)_$(2).tsv \
 	    $(TIMING) scripts/plain_sdc.tcl > $(3)/logs/$(1)_$(2).log 2>&1 \
@@ -1455,8 +1471,8 @@ endef
 
 $(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_set,$(set),$(call uppercase,$(set)))))
 
-# Both sets, the frozen one first. Where both exist, the views that the ECO
-# changed are listed.
+# The sets in the order given. Where both sets of a pair are written, the
+# views that differ between them are listed.
 # $(call handoff_differences,BEFORE,AFTER,OUT) lists each view as the same
 # or differing between two sets.
 handoff_differences = \
@@ -1467,11 +1483,17 @@ handoff_differences = \
 	    echo "handoff: $$(grep -c differs $(HANDOFF_DIR)/$(3)) views differ between the $(1) and $(2) sets"; \
 	fi
 
+# A pair is compared only when HANDOFF_SETS names both sets, because the
+# folder of a set left out may be stale from an older run.
+handoff_pair = $(if $(and $(filter $(1),$(HANDOFF_SETS)),$(filter $(2),$(HANDOFF_SETS))),$(call \
+    handoff_differences,$(1),$(2),$(3)),true)
+
 handoff:
 	@status=0; \
 	for set in $(HANDOFF_SETS); do $(MAKE) --no-print-directory handoff-$$set || status=1; done; \
-	$(call handoff_differences,frozen,eco,differences.tsv); \
-	$(call handoff_differences,eco,eco2,differences_eco2.tsv); \
+	$(call handoff_pair,frozen,eco,differences.tsv); \
+	$(call handoff_pair,eco,eco2,differences_eco2.tsv); \
+	$(call handoff_pair,eco2,fast,differences_fast.tsv); \
 	exit $$status
 
 # Every view of HANDOFF_VIEWS, in each set and in the table of the
@@ -1487,20 +1509,21 @@ handoff-check:
 	@status=0; $(foreach set,$(HANDOFF_SETS),$(call handoff_check,$(HANDOFF_DIR)/$(set),$(call handoff_reports,$(call \
 	    uppercase,$(set))),$(HANDOFF_DIR)/check_$(set).log) || status=1; cat $(HANDOFF_DIR)/check_$(set).log;) exit $$status
 
-# The check must pass on the frozen set as it stands, and fail on copies of
-# it with one Liberty view removed and with a plain SDC replaced by the
-# helper's constraints.
+# The check must pass on the first set of HANDOFF_SETS as it stands, and
+# fail on copies of it with one Liberty view removed and with a plain SDC
+# replaced by the helper's constraints.
 HANDOFF_BAD_DIR     := $(HANDOFF_DIR)/check_bad
-HANDOFF_BAD_REPORTS := $(call handoff_reports,FROZEN)
+HANDOFF_BAD_SET     := $(firstword $(HANDOFF_SETS))
+HANDOFF_BAD_REPORTS := $(call handoff_reports,$(call uppercase,$(HANDOFF_BAD_SET)))
 handoff-check-bad:
 	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
-	$(call handoff_check,$(HANDOFF_DIR)/frozen,$(HANDOFF_BAD_REPORTS),$(HANDOFF_BAD_DIR)/frozen.log) \
-	    || { cat $(HANDOFF_BAD_DIR)/frozen.log; exit 1; }
-	cp -al $(HANDOFF_DIR)/frozen $(HANDOFF_BAD_DIR)/missing_view
+	$(call handoff_check,$(HANDOFF_DIR)/$(HANDOFF_BAD_SET),$(HANDOFF_BAD_REPORTS),$(HANDOFF_BAD_DIR)/$(HANDOFF_BAD_SET).log) \
+	    || { cat $(HANDOFF_BAD_DIR)/$(HANDOFF_BAD_SET).log; exit 1; }
+	cp -al $(HANDOFF_DIR)/$(HANDOFF_BAD_SET) $(HANDOFF_BAD_DIR)/missing_view
 	rm $(HANDOFF_BAD_DIR)/missing_view/lib/epn_part_TT.lib
 	! $(call handoff_check,$(HANDOFF_BAD_DIR)/missing_view,$(HANDOFF_BAD_REPORTS),$(HANDOFF_BAD_DIR)/missing_view.log)
 	grep -q "FAIL missing view lib/epn_part_TT.lib" $(HANDOFF_BAD_DIR)/missing_view.log
-	cp -al $(HANDOFF_DIR)/frozen $(HANDOFF_BAD_DIR)/helper_sdc
+	cp -al $(HANDOFF_DIR)/$(HANDOFF_BAD_SET) $(HANDOFF_BAD_DIR)/helper_sdc
 	rm $(HANDOFF_BAD_DIR)/helper_sdc/sdc/epn_part_func_SS.sdc
 	cp constraints/epn_part.sdc $(HANDOFF_BAD_DIR)/helper_sdc/sdc/epn_part_func_SS.sdc
 	! $(call handoff_check,$(HANDOFF_BAD_DIR)/helper_sdc,$(HANDOFF_BAD_REPORTS),$(HANDOFF_BAD_DIR)/helper_sdc.log)
@@ -2481,6 +2504,151 @@ spare-reach-bad: spare-reach-grade
 	grep -q "FAIL the ID tie cells of .*g_bit.*0.* are .* um apart" $(SPARE_REACH_BAD_DIR)/top.pair.log
 	@grep -h "FAIL" $(SPARE_REACH_BAD_DIR)/*.log
 	@echo "spare-reach-bad: the report failed on every bad input, as it must"
+
+# The stage ends with the routing stage's checks through $(TOP_ROUTE_HOOK),
+# as flow/top/eco.tcl does, so it needs no hook of its own.
+
+# ============================================================================
+# ID change in metal
+# ============================================================================
+# For the 833 ps grade: make fast-id-metal and the proofs below. The ID
+# register reads a tie-cell pair for each bit, and a later revision changes
+# the value in metal alone: a bit that changes moves from its tie cell to
+# the other cell of its pair, and only those nets are routed again. The
+# routed top is read as it stands, by absolute path, and never rebuilt from
+# here. The result is a trial layout under $(BUILD)/id_metal that no other
+# step reads.
+ifeq ($(GRADE),fast)
+ID_VALUE      ?= 4550_4E02
+ID_DIR        := $(BUILD)/id_metal
+ID_START_DB   := $(abspath $(TOP_DIR)/final.odb)
+ID_START_SPEF := $(abspath $(TOP_DIR)/final.spef)
+ID_START_GDS  := $(abspath $(TOP_DIR)/final.gds)
+ID_TREE_VIEWS := $(abspath $(TREE_VIEWS))
+ID_PART_LEF   := $(abspath $(VIEWS_DIR)/epn_part.lef)
+ID_PART_GDS   := $(abspath $(PART_DIR)/final.gds)
+ID_DESIGN     := $(abspath $(BUILD)/design_top.json)
+ID_SIGNOFF    := signoff/epn_top_fast_id.toml
+ID_SLAVE      := rtl/fast/epn_ahb_slave.v
+ID_SLAVE_COPY := $(ID_DIR)/rtl/epn_ahb_slave.v
+ID_OLD_RTL    := $(COMMON_RTL) $(PART_RTL) $(TOP_RTL)
+ID_NEW_RTL    := $(patsubst $(ID_SLAVE),$(ID_SLAVE_COPY),$(ID_OLD_RTL))
+ID_SYN_DIR    := $(ID_DIR)/syn
+
+.PHONY: id-metal id-metal-masks id-metal-signoff id-metal-signoff-bad id-metal-equivalence id-metal-equivalence-bad \
+        id-metal-synth id-metal-signoff-equiv id-metal-signoff-equiv-bad
+
+id-metal:             $(ID_DIR)/final.gds
+id-metal-masks:       $(ID_DIR)/masks.log
+id-metal-equivalence: $(ID_DIR)/equivalence/verdict.txt
+id-metal-synth:       $(ID_DIR)/syn/epn_top/synth.v
+
+$(HASH_DIR)/id_value.list: LIST = $(ID_VALUE)
+
+# The stage fails on any cell that came, went, moved or changed, and on any
+# router violation.
+$(ID_DIR)/final.odb: $(HASH_DIR)/id_value.list $(call stamp,$(ID_START_DB) $(ID_START_SPEF) $(ID_TREE_VIEWS) \
+        constraints/epn_top.sdc $(GRADE_SDC) flow/top/setup.tcl flow/top/corners.tcl flow/top/id_metal.tcl $(TOP_ROUTE_HOOK))
+	@mkdir -p $(ID_DIR)
+	TREE_VIEWS_DIR=$(TREE_VIEWS_DIR) LAYOUT_HOOK=$(TOP_ROUTE_HOOK) ID_START=$(ID_START_DB) ID_START_SPEF=$(ID_START_SPEF) \
+	    ID_DIR=$(ID_DIR) ID_VALUE=$(ID_VALUE) $(LAYOUT) flow/top/id_metal.tcl > $(ID_DIR)/id_metal.log 2>&1 \
+	    || { tail -20 $(ID_DIR)/id_metal.log; exit 1; }
+	@grep "^id_metal:" $(ID_DIR)/id_metal.log
+
+# The partition copies take the partition's own GDS, as in the top's GDS.
+$(ID_DIR)/final.gds: $(call stamp,$(ID_DIR)/final.odb $(ID_PART_GDS) $(ID_PART_LEF) scripts/def_to_gds.py)
+	klayout -zz -r scripts/def_to_gds.py -rd def=$(ID_DIR)/final.def -rd out=$@ \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd block_lef=$(ID_PART_LEF) \
+	    -rd block_gds=$(ID_PART_GDS) > $(ID_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(ID_DIR)/gds.log; exit 1; }
+	@grep "^gds:" $(ID_DIR)/gds.log
+
+# The masks that change, layer by layer, against the routed top. A base
+# layer that differs fails the step.
+$(ID_DIR)/masks.log: $(call stamp,$(ID_DIR)/final.gds $(ID_START_GDS) scripts/gds_layer_diff.py)
+	@$(call masks_diff,$(ID_START_GDS),$(ID_DIR)/final.gds,$@.tmp,--base-must-match); status=$$?; \
+	    cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@
+
+# The frozen check of the sign-off command alone, against the routed top.
+id-metal-signoff: $(ID_DIR)/final.gds $(ID_DIR)/masks.log $(ID_DESIGN)
+	signoff run $(ID_SIGNOFF) --only frozen -j $(SIGNOFF_JOBS) --out $(ID_DIR)/signoff_frozen > $(ID_DIR)/signoff_frozen.log 2>&1; \
+	    status=$$?; tail -4 $(ID_DIR)/signoff_frozen.log; \
+	    [ $$status -eq 0 ] && grep -q "^PASS  *frozen " $(ID_DIR)/signoff_frozen.log
+
+# The frozen check must fail on the changed top with one tie cell moved.
+ID_SIGNOFF_BAD := $(ID_DIR)/signoff_bad
+
+id-metal-signoff-bad: $(ID_DIR)/final.odb $(ID_DESIGN)
+	@rm -rf $(ID_SIGNOFF_BAD) && mkdir -p $(ID_SIGNOFF_BAD)
+	sed '/u_id_tie\.g_bit\\*\[0\\*\]\.u_low /s/( [0-9-]* [0-9-]* )/( 1080 1080 )/' $(ID_DIR)/final.def \
+	    > $(ID_SIGNOFF_BAD)/final.def
+	! signoff run $(ID_SIGNOFF) --only frozen -j $(SIGNOFF_JOBS) -D id_dir=$(ID_SIGNOFF_BAD) --out $(ID_SIGNOFF_BAD)/run \
+	    > $(ID_SIGNOFF_BAD)/run.log 2>&1
+	grep -q "fail base_layers: .*u_id_tie.g_bit\[0\].u_low" $(ID_SIGNOFF_BAD)/run.log
+	@rm -f $(ID_SIGNOFF_BAD)/final.def
+	@echo "id-metal-signoff-bad: the frozen check failed on a moved tie cell, as it must"
+
+# The RTL of the new value: a copy of the AHB slave with the tie pairs'
+# VALUE replaced, which must differ from the source in that line alone.
+$(ID_SLAVE_COPY): $(HASH_DIR)/id_value.list $(call stamp,$(ID_SLAVE))
+	@mkdir -p $(@D)
+	sed "s/\(\.VALUE *(32'h\)[0-9A-Fa-f_]*)/\1$(ID_VALUE))/" $(ID_SLAVE) > $@.tmp
+	@[ "$$(diff $(ID_SLAVE) $@.tmp | grep -c '^>')" = 1 ] && grep -q "\.VALUE *(32'h$(ID_VALUE))" $@.tmp \
+	    || { echo "id-metal: FAIL the copy of $(ID_SLAVE) does not hold 32'h$(ID_VALUE) in one changed line"; \
+	         rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+# The changed netlist against the RTL of the new value.
+$(ID_DIR)/equivalence/verdict.txt: $(ID_SLAVE_COPY) $(call stamp,$(ID_DIR)/final.odb $(ID_NEW_RTL))
+	$(call prove_top,$(ID_DIR)/equivalence,$(ID_NEW_RTL),$(ID_DIR)/final.v,0)
+
+# The sign-off command's equiv check compares the changed netlist with a
+# synthesis of the RTL that holds the new value, by the top's own script.
+$(ID_SYN_DIR)/epn_top/synth.v: $(ID_SLAVE_COPY) $(call stamp,$(ID_NEW_RTL) tools/synth.tcl constraints/epn_top.sdc $(GRADE_SDC))
+	@mkdir -p $(ID_SYN_DIR)
+	SYNTH_DIR=$(ID_SYN_DIR) RTL_FILES="$(ID_NEW_RTL)" RTL_PARAMETERS= $(SYNTH) top \
+	    > $(ID_SYN_DIR)/epn_top.log 2>&1 || { tail -20 $(ID_SYN_DIR)/epn_top.log; exit 1; }
+	@cat $(ID_SYN_DIR)/epn_top/summary.txt
+
+id-metal-signoff-equiv: $(ID_DIR)/final.odb $(ID_SYN_DIR)/epn_top/synth.v $(ID_DESIGN)
+	signoff run $(ID_SIGNOFF) --only equiv -j $(SIGNOFF_JOBS) --out $(ID_DIR)/signoff_equiv > $(ID_DIR)/signoff_equiv.log 2>&1; \
+	    status=$$?; tail -5 $(ID_DIR)/signoff_equiv.log; \
+	    [ $$status -eq 0 ] && grep -q "^PASS  *equiv " $(ID_DIR)/signoff_equiv.log
+
+# Against the grade's own synthesis, of the old value, exactly the two
+# HRDATA registers of the changed bits must differ.
+id-metal-signoff-equiv-bad: $(ID_DIR)/final.odb $(ID_DESIGN)
+	@rm -rf $(ID_DIR)/signoff_equiv_bad && mkdir -p $(ID_DIR)/signoff_equiv_bad
+	! signoff run $(ID_SIGNOFF) --only equiv -j $(SIGNOFF_JOBS) -D synth=$(SYN_DIR)/epn_top/synth.v \
+	    --out $(ID_DIR)/signoff_equiv_bad/run > $(ID_DIR)/signoff_equiv_bad/run.log 2>&1
+	grep -q "fail registers: 2 of .*: u_ahb.ahb_hrdata\[0\], u_ahb.ahb_hrdata\[1\]$$" $(ID_DIR)/signoff_equiv_bad/run.log
+	@echo "id-metal-signoff-equiv-bad: the old synthesis differs at the two changed HRDATA bits alone, as it must"
+
+# Against the unchanged RTL the proof must find a difference, at HRDATA.
+id-metal-equivalence-bad: $(ID_DIR)/final.odb
+	$(call prove_top,$(ID_DIR)/equivalence_bad,$(ID_OLD_RTL),$(ID_DIR)/final.v,1)
+	grep -q "ahb_hrdata\[" $(ID_DIR)/equivalence_bad/verdict.txt
+	@echo "id-metal-equivalence-bad: the netlist differs from the unchanged RTL at HRDATA, as it must"
+
+# The synthesis of the new value against its RTL. With the sign-off
+# command's equiv check above, which proves the changed netlist equal to
+# this synthesis, it carries the proof from the layout to the RTL. It must
+# fail against the unchanged RTL.
+.PHONY: id-metal-synth-equivalence id-metal-synth-equivalence-bad
+
+id-metal-synth-equivalence: $(ID_SYN_DIR)/epn_top/synth.v
+	$(call prove_top,$(ID_DIR)/synth_equivalence,$(ID_NEW_RTL),$(ID_SYN_DIR)/epn_top/synth.v,0)
+
+id-metal-synth-equivalence-bad: $(ID_SYN_DIR)/epn_top/synth.v
+	$(call prove_top,$(ID_DIR)/synth_equivalence_bad,$(ID_OLD_RTL),$(ID_SYN_DIR)/epn_top/synth.v,1)
+	grep -q "ahb_hrdata\[" $(ID_DIR)/synth_equivalence_bad/verdict.txt
+	@echo "id-metal-synth-equivalence-bad: the new synthesis differs from the unchanged RTL at HRDATA, as it must"
+else
+id-metal id-metal-masks id-metal-signoff id-metal-signoff-bad id-metal-equivalence id-metal-equivalence-bad \
+        id-metal-synth id-metal-signoff-equiv id-metal-signoff-equiv-bad id-metal-synth-equivalence \
+        id-metal-synth-equivalence-bad:
+	@echo "$@: only the 833 ps grade has the ID tie pairs, use make fast-$@"; exit 1
+endif
 
 # ============================================================================
 # RTL freeze
