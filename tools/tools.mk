@@ -32,6 +32,13 @@ TIMING      := LAYOUT_HOOK=$(TIMING_HOOK) laypnr -threads $(TOOL_THREADS) -no_sp
                --allow STA-3366,STA-9764 -exit
 
 # ----------------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------------
+# One unit bench in the simulator, run in the current folder; options and
+# files follow.
+UNIT_SIM := poppy sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 # $(call prove_partition,FOLDER,RTL,NETLIST,STAGES) proves the netlist
