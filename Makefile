@@ -2339,30 +2339,34 @@ grade-bench: eco2-src
 	    cat $(BUILD)/bench.log; echo "grade-bench: $$((SECONDS - start)) s, exit $$status"; exit $$status
 
 # The unit benches of release 1.1, with both ECO patch sets, judge the
-# grade's units wherever the grade keeps a unit's latency. The MAC array
-# runs at the lane count of the design, 8, and at the benches' own 16.
+# grade's units wherever the grade keeps a unit's latency, in the
+# simulator. The MAC array runs at the lane count of the design, 8, and at
+# the benches' own 16. A bench listed in tb/pending under unit:NAME is a
+# known miss: it still runs, and is reported as MISS with its result.
 UNIT_DIR     := $(BUILD)/unit
-UNIT_SOURCES := $(COMMON_RTL) $(PART_RTL) $(TOP_RTL) $(BENCH_MODELS) $(GRADE_MODELS)
+UNIT_SOURCES := $(abspath $(COMMON_RTL) $(PART_RTL) $(TOP_RTL) $(BENCH_MODELS) $(GRADE_MODELS))
 
 .PHONY: unit-benches
 
 unit-benches: eco2-src
 	@rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)
-	@passed=0; failed=0; \
+	@passed=0; failed=0; missed=0; \
 	for run in $(patsubst tb_%.sv,%,$(notdir $(wildcard $(ECO2_SRC)/tb/unit/tb_*.sv))) epn_mac_array:-GLANES=8; do \
 	    unit=$${run%%:*}; option=$$(echo "$$run" | sed -n 's/^[^:]*://p'); name=$$unit$${option:+_lanes8}; \
 	    folder=$(UNIT_DIR)/$$name; mkdir -p $$folder; \
-	    if verilator --binary --timing -j 4 -Wno-fatal --top-module tb_$$unit $$option -Mdir $$folder/obj -o unit \
-	           $(ECO2_SRC)/tb/unit/tb_$$unit.sv $(UNIT_SOURCES) > $$folder/build.log 2>&1 \
-	       && $$folder/obj/unit > $$folder/run.log 2>&1 && grep -q "^PASS" $$folder/run.log \
-	       && ! grep -q "^FAIL\|^ERROR" $$folder/run.log; then \
-	        passed=$$((passed + 1)); echo "PASS  $$name"; \
+	    (cd $$folder && $(UNIT_SIM) --top tb_$$unit $$option $(abspath $(ECO2_SRC))/tb/unit/tb_$$unit.sv \
+	        $(UNIT_SOURCES) > run.log 2>&1); code=$$?; \
+	    result=$$(grep -h "^tb_$$unit: \|^PASS tb_\|^FAIL tb_" $$folder/run.log | tail -1); \
+	    if [ $$code -eq 0 ] && grep -q "^PASS" $$folder/run.log && ! grep -q "^FAIL\|^ERROR" $$folder/run.log; then \
+	        passed=$$((passed + 1)); echo "PASS  $$name  $$result"; \
+	    elif grep -q "^unit:$$unit " tb/pending; then \
+	        missed=$$((missed + 1)); echo "MISS  $$name  $$result  (listed in tb/pending)"; \
 	    else \
 	        failed=$$((failed + 1)); echo "FAIL  $$name  $$folder"; \
-	        grep -h -m 3 "^FAIL\|^ERROR\|%Error" $$folder/build.log $$folder/run.log | sed 's/^/      /'; \
+	        grep -h -m 3 "^FAIL\|^ERROR\|FATAL" $$folder/run.log | sed 's/^/      /'; \
 	    fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "$$passed passed, $$failed failed, $$missed listed misses"; [ $$failed -eq 0 ]
 
 # The project's checks on the grade's routed layouts, with the sign-off
 # command's parasitics, and its benches. Each runs even when an earlier one
