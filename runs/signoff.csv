@@ -111,3 +111,19 @@ epn_top_eco2,setup_slack_ns,0.029708
 epn_top_eco2,synth_cells,11225
 epn_top_eco2,timed_endpoints,25232
 epn_top_eco2,wire_length_um,837145
+epn_top_fast,bench_anchor_cycles,512
+epn_top_fast,bench_nonanchor_cycles,800
+epn_top_fast,bench_slot_latency_cycles,6
+epn_top_fast,cell_area_um2,4144
+epn_top_fast,core_area_um2,145354
+epn_top_fast,die_area_um2,146128
+epn_top_fast,excepted_endpoints,400
+epn_top_fast,exceptions,11
+epn_top_fast,hold_slack_ns,0.005793
+epn_top_fast,max_delays_ns,14.666
+epn_top_fast,period_ns,0.833
+epn_top_fast,power_mw,254.623
+epn_top_fast,setup_slack_ns,0.04315
+epn_top_fast,synth_cells,11304
+epn_top_fast,timed_endpoints,25232
+epn_top_fast,wire_length_um,857286
