@@ -31,6 +31,7 @@ if {$level ni {epn_part epn_top}} { stop "level must be epn_part or epn_top, not
 if {$mode ni {func shift}}        { stop "mode must be func or shift, not '$mode'" }
 if {$corner ni {SS TT FF}}        { stop "corner must be SS, TT or FF, not '$corner'" }
 need constraints $sdc_file
+if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} { need "grade constraints" $::env(GRADE_SDC) }
 need layout $def_file
 need parasitics $spef
 if {$level eq "epn_top"} {
@@ -70,6 +71,11 @@ read_spef $spef
 # register whose clock arrival lies nearest the mean.
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE     $mode
+
+# The grade's clock period and port delays, read before the constraints.
+if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} {
+    source $::env(GRADE_SDC)
+}
 if {[catch {read_sdc $sdc_file} message]} { stop "unreadable constraints $sdc_file ($message)" }
 
 # The SDC's set_load leaves the port nets timed wrongly until the
