@@ -353,3 +353,100 @@ The partition's clock tree adds 517 cells and its repair 3,743. Its register
 arrivals at SS span 295.5 to 313.5 ps, and the SRAM clock pins lie 5.5 to
 11.8 ps after the register mean. The top's trunk is 384.7 um long with 5
 repeaters.
+
+2.3 Round 2 at sign-off
+-----------------------
+
+The sign-off command's whole runs of round 2 passed at both levels, each
+with ``--record`` (``make GRADE=fast signoff-part signoff-top``). The
+project's checks on the routed layouts, with the command's parasitics,
+passed as well (``make fast-grade-signoff-checks``, 4 min 45 s).
+
+.. code-block:: text
+
+   SIGNOFF PASS epn_part_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS epn_top_fast: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flat_timing: func setup at SS: WNS 23.7 ps, TNS 0.0 ps
+   flat_timing: func hold at FF: WNS 5.7 ps, TNS 0.0 ps
+   clock_skew: epn_top SS, 47869 sinks: nominal insertion 543.9 ps, skew 48.5 ps; derated insertion 571.1 ps, skew 87.8 ps
+   ir_drop_sum: VDD  partition 0.446% + top 1.381% = 1.826%  ok
+   ir_drop_sum: VSS  partition 0.413% + top 1.714% = 2.127%  ok
+
+The flat family table of the routed round 2 design, with the sign-off
+parasitics of both levels at SS, is given below beside that of release 1.1
+at 833 ps (section 1.5). Every family meets 833 ps. Each entry gives the
+worst slack in ps and, for release 1.1, the failing endpoints.
+
+============================  ======================  ======================
+Family                        Release 1.1 at 833 ps   Round 2, routed
+============================  ======================  ======================
+Scan and test                 0 failing               +72.5
+Reset                         0 failing               +137.0
+Clock gating enable           0 failing               +115.4
+SRAM read                     -31.7, 24               +82.6
+Spine latent fill             -45.0, 8                +35.3
+All-gather                    0 failing               +132.8
+Top ports                     -44.4, 225              +23.7
+Partition ports               0 failing               +80.8
+MAC product to accumulator    -71.5, 296              +40.5
+MAC row product               -56.2, 84               +28.2
+Lookup search                 -13.8, 20               +52.8
+Mean rounding                 -35.5, 312              +194.0
+Requantization                -70.1, 340              +28.3
+Other                         -45.2, 25               +56.8
+============================  ======================  ======================
+
+The worst flat path is a top port: ``rans_slot_valid[3]`` steers the load
+enable of lane 3's slot register. The lane registers are clocked 92 ps
+before the mean arrival that the 291 ps budget counts from, and the router's
+hold repair put three buffers before the register::
+
+    553.21  553.21   clock network delay (propagated)
+    291.00  844.21 v input external delay
+     33.74 1008.24 ^ rebuffer6917/Y (BUFx3_ASAP7_75t_SL)     fanout 16
+     80.20 1088.44 ^ _14956_/Y (AO32x2_ASAP7_75t_R)
+     33.36 1212.12 ^ hold21972/Y (BUFx4_ASAP7_75t_R)
+    460.88 1293.88   clock network delay (propagated)
+            23.69   slack (MET)
+
+The partition alone, on its own sign-off parasitics, has its worst path at
+an all-gather input pin (``gin_data[67]`` to its pin register, +13.4 ps by
+the family script and +10.9 ps by the sign-off command, which times the
+port budget from its own reference register).
+
+2.4 Power at TT
+---------------
+
+The sign-off command's power check gives the figures below for each level
+on the bench's workload at TT and the signed-off period. The top's total
+holds the four partition copies as macros. Every figure rests on the
+assumed SRAM powers, and is an estimate.
+
+=============================  ===================  ===================
+Figure                         943 ps, release 1.1  833 ps grade
+=============================  ===================  ===================
+Partition, total               54.34 mW             61.51 mW
+Partition, SRAMs               43.94 mW             49.59 mW
+Partition, leakage             1.113 mW             1.109 mW
+Top, total (four copies)       224.76 mW            254.62 mW
+Top's own cells, leakage       0.064 mW             0.102 mW
+=============================  ===================  ===================
+
+Power rises by 13%, close to the ratio of the periods (943/833 = 1.13). The
+leakage of the partition is unchanged, because its SLVT share moved only from
+8.16% to 7.65% of the cells while the repair used fewer cells in all; the
+top's own leakage rises with its SLVT share (9.02% to 13.45%).
+
+2.5 Attempts that failed
+------------------------
+
+No layout round failed. The first run of the unit benches of release 1.1 on
+the grade's units was killed by the kernel for lack of memory, while three
+partition sign-off runs of the 943 ps grade ran beside it, and in a second
+run the compute side's bench could not be compiled by Verilator (the
+assembler rejected a symbol defined twice in the generated code). The
+benches now run in the simulator, where the compute side's bench fails 16 of
+its 17 runs, on release 1.1's RTL as on the grade's, because it models the
+frozen design's rounding; it passes on the frozen RTL and is listed in
+``tb/pending``. The first partition sign-off run of round 2 was stopped
+after 15 minutes and started again with ``--record``.

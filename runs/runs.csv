@@ -73,3 +73,5 @@ fast_part_route_r2,detailed route,10.9,0.0,6.3,0,0,19137
 fast_top_place_r2,global placement,64.5,0.0,,,,110566
 fast_top_cts_r2,clock tree,12.4,0.0,5.3,,,
 fast_top_route_r2,detailed route,31.1,0.0,9.6,0,0,111693
+fast_part_signoff,sign-off,10.9,0.0,6.1,0,0,19137
+fast_top_signoff,sign-off,43.2,0.0,5.8,0,0,111693
