@@ -433,9 +433,9 @@ Top's own cells, leakage       0.064 mW             0.102 mW
 =============================  ===================  ===================
 
 Power rises by 13%, close to the ratio of the periods (943/833 = 1.13). The
-leakage of the partition is unchanged, because its SLVT share moved only from
-8.16% to 7.65% of the cells while the repair used fewer cells in all; the
-top's own leakage rises with its SLVT share (9.02% to 13.45%).
+leakage of the partition is unchanged, because its SLVT share stayed near 8%
+of the cells (8.16% and 7.65%); the top's own leakage rises with its SLVT
+share (9.02% to 13.45%).
 
 2.5 Attempts that failed
 ------------------------
