@@ -350,3 +350,71 @@ Unit                                           Cells  Nearest spare     Unit cen
 ``u_compute.u_hyp_buffer``                     1033   53.1              64.2
 CDF SRAMs ``u_lookup.u_symbol.u_cdf0`` to 3    4      38.0 to 115.4     54.7 to 153.5
 =============================================  =====  ================  ==================
+
+
+11 The 833 ps grade
+===================
+
+The 833 ps grade (1.2 GHz) has the ports, pin order, outline, register map
+and cycle counts of release 1.1, so it takes release 1.1's place in the SoC
+floorplan without change. Its views are the ``fast`` set of ``make
+handoff``, written from the sign-off runs of ``signoff/epn_part_fast.toml``
+and ``signoff/epn_top_fast.toml``, with the files of section 1. The SoC takes
+every view of the ``fast`` set in place of the view of the same name of
+release 1.1, never mixing the sets. The grade's base layers are new, so its GDS,
+netlists, timing views and parasitics differ from release 1.1's.
+
+The SoC must change three things for the grade. It clocks ``clk`` at 833 ps.
+It meets the tighter external delays of the clk ports, listed below, which
+keep the share of the period that the 943 ps grade gives them. And it
+matches the grade's own clock insertion at the port registers, given below
+for each corner, as section 2 describes.
+
+=====================================  ============  ============
+Ports                                  943 ps grade  833 ps grade
+=====================================  ============  ============
+``hyp_valid``, ``hyp_data``,           423 ps        374 ps
+``hyp_ready``
+``lat_ready``, ``lat_valid``,          376 ps        332 ps
+``lat_data``
+``rans_*``                             329 ps        291 ps
+``scan_in[1:171]``, ``scan_out``       94.3 ps       83.3 ps
+(function mode)
+``ahb_*``, ``hresetn``                 1000 ps       1000 ps
+=====================================  ============  ============
+
+The mean clock arrival at the top's port registers in the grade's sign-off
+run is listed below. Every clk port register lies within 10.6 ps of the
+mean at SS. From the ``clk`` pin to the registers of both levels the flat
+clock check gives 543.9 ps nominal and 571.1 ps derated at SS, with a skew of
+48.5 ps nominal and 87.8 ps derated.
+
+===========  =====  ==========  ==========  ==========
+Interface    Clock  SS          TT          FF
+===========  =====  ==========  ==========  ==========
+clk ports    clk    501.5 ps    396.8 ps    342.4 ps
+AHB-Lite     hclk   247.4 ps    200.0 ps    175.8 ps
+===========  =====  ==========  ==========  ==========
+
+The partition's budgets are 60% of the period outside and 40% inside, as in
+release 1.1: 499.8 ps in function mode and 3.0 ns in shift mode, in all
+four orientations.
+
+The grade's ID register reads 0x4550_4E01, as release 1.1's does, because
+the register map of release 1.1 is kept and the locked bench reads that
+value. The ID is driven by tie cells, one tie-high and one tie-low cell a
+bit, placed side by side, so that a later revision of the grade changes the
+ID in metal alone (Coppermine-EPN Specification, section 14.4). A scratch
+change to 0x4550_4E02 was laid in M2, M3, V1 and V2 and proved, but is not
+released (run record 833 ps Grade ID Change in Metal). Until such a
+revision, software cannot tell the 833 ps grade from release 1.1 by the ID;
+the SoC tells them apart by its own identification of the part it was
+built with, for example a revision register of its own or its product
+code.
+
+The grade's spares are spread for metal-only fixes: 200 in 12 clusters over
+each partition and 276 in 46 clusters over the spine, each cluster a NAND2,
+NOR2, INV, AO22, DFF and BUFx4 with its own tie-low cell. No standard cell
+lies more than 31.3 um from a cluster in the partition, or 35.8 um in the
+spine (``make fast-spare-reach`` on the routed layouts). The spare flops are
+clocked and count as sinks of both clock trees.
