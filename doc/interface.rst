@@ -492,7 +492,8 @@ One set of port budgets holds in all four placed orientations. Of the 943 ps
 period, 60% (566 ps) is outside the partition and 40% (377 ps) inside. The
 external delay of each signal port is 566 ps in function mode and 3.0 ns in
 shift mode, counted from the mean clk arrival at the port registers of the
-partition.
+partition. The 833 ps grade keeps the same shares, 500 ps outside and 333 ps
+inside.
 
 6.2 Register bus
 ----------------
