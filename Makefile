@@ -2462,8 +2462,8 @@ SPARE_REACH_TOP_ARGS = --extra-lef $(VIEWS_DIR)/epn_part.lef --id-pairs 32
 
 # The place stages of the grade read the spare scripts as well.
 ifeq ($(GRADE),fast)
-$(PART_DIR)/2_place.odb: $(call stamp,flow/part/spares.tcl)
-$(TOP_DIR)/2_place.odb:  $(call stamp,flow/top/spares.tcl)
+$(PART_DIR)/2_place.odb: $(call stamp,flow/part/spares.tcl flow/spare_sites.tcl)
+$(TOP_DIR)/2_place.odb:  $(call stamp,flow/top/spares.tcl flow/spare_sites.tcl)
 endif
 
 # $(call spare_reach,DEF,LOG,ARGUMENTS)
