@@ -2,7 +2,44 @@
 Coppermine-EPN Release Notes
 ==============================
 
-1 Release 1.1
+1 Release 2.0
+=============
+
+Release 2.0 is the 833 ps grade (1.2 GHz) of Coppermine-EPN. It carries the
+function of release 1.1, both ECO changes included, with release 1.1's
+ports, pin order, outlines, register map, lane count and cycle counts, on
+new base layers. Its views are the ``fast`` set of ``make handoff``
+(Coppermine-EPN Integration Notes, section 11). @RELEASE_RUN@
+
+The changes against release 1.1 are listed below.
+
+======================================  ==================================================
+Change                                  Effect
+======================================  ==================================================
+Clock period 833 ps                     the SoC clocks ``clk`` at 1.2 GHz; the clk port
+                                        delays keep their share of the period (374, 332
+                                        and 291 ps)
+Both ECO patch sets folded into the     the function of release 1.1, with the
+RTL                                     requantization and mean rounding as source
+MAC array, requantization               row copies of the product stage's controls and
+                                        rounding increments a stage early; no latency
+                                        changes
+ID from tie-cell pairs                  still 0x4550_4E01; a later revision can change
+                                        it in metal alone
+Spares spread over both levels          200 in each partition and 276 in the spine, no
+                                        cell more than 36 um from a cluster
+Vt mix                                  SLVT 8.59% of the cells flat, against 8.29%
+======================================  ==================================================
+
+Release 2.0 is signed off by ``make signoff``, and releases 1.0 and 1.1 by
+``make signoff-1.1``, which holds what ``make signoff`` held before. The
+scratch change of the ID in metal is not part of the release. Its routed
+netlist is proved equal to its RTL through a synthesis of that RTL, because
+the equivalence tool gave no answer for the direct proof, which stands open
+in ``tb/pending``.
+
+
+2 Release 1.1
 =============
 
 Release 1.1 holds release 1.0 with one more change, laid into the partition
@@ -47,7 +84,7 @@ software needs it. 189 spare cells remain, all beside the requantization
 unit, and the spine has none, so a later fix outside that area, or in the
 spine, needs new base layers.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of Coppermine-EPN to chip integration. It
@@ -81,19 +118,19 @@ ECO top sign-off step                   builds its design description first, whi
                                         clean build lacked
 ======================================  ==================================================
 
-3 Known limits
+4 Known limits
 ==============
 
 The SRAMs are the kit's abstract macros with a typical view only, so every
-figure through them (SRAM timing with a 10% derate, power with 2.0 and
-3.0 mW assumed per SRAM, and the static IR drop) is an estimate. The
-partition's GDS holds the SRAMs as empty cells. Mutant 5 of the partition's
-draw survives, and the Coppermine-EPN Specification, section 4.3, shows that
-no legal sequence can observe it.
-The top's draw of release 1.1 leaves two survivors, the reset value of the
-register file's row count and the reset of the compute side's start pin
-register. By reading the RTL neither can be seen at the ports, but neither
-was simulated with a probe or proved (run record Mutants, section 7).
-Software cannot tell release 1.1 from 1.0 by reading ID, and a later
-metal-only fix is possible only near the spare cells beside the
-requantization unit.
+figure through them (SRAM timing with a 10% derate, power with the assumed
+SRAM powers, and the static IR drop) is an estimate. The partition's GDS
+holds the SRAMs as empty cells. Mutant 5 of the partition's draw survives,
+and the Coppermine-EPN Specification, section 4.3, shows that no legal
+sequence can observe it. The survivors of the top's draws of release 1.1 and
+of release 2.0 are proved unobservable at the ports (run record Mutants,
+sections 8 and 9). The locked unit bench of the compute side models the
+frozen design's rounding and fails on the RTL of releases 1.1 and 2.0, whose
+compute side the top-level bench judges instead. Software cannot tell
+release 1.1 from 1.0, or release 2.0 from 1.1, by reading ID. Release 1.1's
+metal-only fixes are possible only near the spare cells beside the
+requantization unit; release 2.0 has spares over both levels.

@@ -450,3 +450,52 @@ its 17 runs, on release 1.1's RTL as on the grade's, because it models the
 frozen design's rounding; it passes on the frozen RTL and is listed in
 ``tb/pending``. The first partition sign-off run of round 2 was stopped
 after 15 minutes and started again with ``--record``.
+
+
+3. Clean-clone runs
+===================
+
+3.1 Releases 1.0 and 1.1: make signoff-1.1
+------------------------------------------
+
+``make signoff-1.1 SIGNOFF_FLAGS=--release`` ran on a clean clone of commit
+10e4761, with the locked limits beside it, from 19:04 to 22:48 (13,383 s).
+It rebuilt the frozen design, release 1.0 and release 1.1, ran the three
+partitions' sign-off side by side and then the three tops two at a time,
+then every project check and the three hand-off sets. Every step ended with
+exit 0, and the lock check passed at each of the six configurations rather
+than reading not applicable. The step times are listed below.
+
+========================================  ===========  ====
+Step                                      Time (s)     Exit
+========================================  ===========  ====
+Layouts of all three designs              1,053        0
+Partition sign-off, three side by side    3,385-3,609  0
+Tops of the frozen design and release     3,984-4,024  0
+1.0, side by side
+Top of release 1.1                        3,685        0
+Project checks of the three designs       143-421      0
+Hand-off, three sets, and its checks      304          0
+Whole run                                 13,383       0
+========================================  ===========  ====
+
+.. code-block:: text
+
+   SIGNOFF PASS epn_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS epn_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS epn_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS epn_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS epn_part_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS epn_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   handoff_check: build/handoff/frozen holds 32 of 32 views, 0 faults
+   handoff_check: build/handoff/eco holds 32 of 32 views, 0 faults
+
+The DEF and GDS files of both levels of the three designs, and both
+synthesized netlists, equal those of release 1.1's release run (commit
+2e83047) byte for byte. Release 1.1's flat figures came out as before:
+setup +21.0 ps and hold +5.2 ps. The run shared the machine with the work
+on the 833 ps grade, and the machine's memory peaked at 46.0 GB of 47 GB
+at 21:50, so the run's own peak is not known; the kernel killed no process
+of the run. The layouts of the 943 ps grade built again in the working
+build from commit 8981917 also equal these, and no later commit changes an
+input of them.
