@@ -15,8 +15,9 @@ Interface Specification.
 The table below lists the findings of the first review as rows 1.1 to 1.12,
 the cases of the second review as rows 2.1 to 2.5 and the findings of a
 review of the signed-off layouts as rows 3.1 to 3.7 and the findings of a
-review of release 1.0 as rows 4.1 to 4.3, with the test or run that covers
-each. A status of passes names the commit at which every covering run
+review of release 1.0 as rows 4.1 to 4.3, and the findings of a review of
+release 1.1 and of the plan of the 833 ps grade as rows 5.1 to 5.6, with the
+test or run that covers each. A status of passes names the commit at which every covering run
 passed.
 
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
@@ -205,4 +206,47 @@ passed.
 |      | clean build of release 1.0 prints 562    |          | in the frozen partition and 9,126 in     |                                  | cells on scan-only paths |
 |      | tree cells and 3,457 repair cells.       |          | release 1.0, 1,761 of them on paths used |                                  |                          |
 |      |                                          |          | only in scan shift.                      |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 5.1  | Release 1.1's top draw leaves two        | low      | None needed in the design or the draw.   | make review-survivors,           | passes (commit 883ae63): |
+|      | survivors, top 21 (bit 10 of rows_left's |          | Top 21 is proved equal to the register   | review-survivors-bad             | both proved              |
+|      | reset value inverted) and top 23 (the    |          | file at its ports from reset by the      |                                  | unobservable, each proof |
+|      | reset of partition 0's start_pin         |          | equivalence tool. Top 23 is proved in    |                                  | fails on its bad input   |
+|      | register held inactive), called          |          | two parts: a compute-side reset lasts    |                                  |                          |
+|      | unobservable only from reading the RTL.  |          | two edges with start at 0 from the       |                                  |                          |
+|      |                                          |          | second, and start_pin reaches nothing    |                                  |                          |
+|      |                                          |          | while in reset. This holds in the        |                                  |                          |
+|      |                                          |          | functional mode.                         |                                  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 5.2  | In the release 1.1 run the lock check    | medium   | Every whole run is made on a clone with  | the clean-clone runs of make     | passes: the lock check   |
+|      | read not applicable at five              |          | the lock beside it, so the lock check    | signoff-1.1 and make signoff,    | passed at all six        |
+|      | configurations, because the locked files |          | judges each configuration.               | each with                        | configurations of the    |
+|      | were not beside the clone.               |          |                                          | SIGNOFF_FLAGS=--release and the  | 943 ps grade and at both |
+|      |                                          |          |                                          | lock beside the clone (run       | of the 833 ps grade      |
+|      |                                          |          |                                          | record 833 ps Grade, section 3)  |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 5.3  | The schedule of make signoff-1.1, two    | medium   | One clean-clone run of make signoff-1.1  | make signoff-1.1                 | passes (commit 10e4761): |
+|      | tops at a time, has never run end to     |          | with the lock beside it.                 | SIGNOFF_FLAGS=--release on a     | every step exit 0 in     |
+|      | end, and the 2.0 run has one top, so it  |          |                                          | clean clone of commit 10e4761,   | 13,383 s, six SIGNOFF    |
+|      | cannot show it.                          |          |                                          | with the lock beside it (run     | PASS, three hand-off     |
+|      |                                          |          |                                          | record 833 ps Grade, section     | sets                     |
+|      |                                          |          |                                          | 3.1)                             |                          |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 5.4  | The locked unit benches fix release      | high     | The grade keeps every unit latency, so   | make fast-unit-benches, make     | passes (commit 9d04a6b): |
+|      | 1.1's unit latencies and clock, so a     |          | the unit benches of release 1.1 judge    | fast-grade-bench, make           | 9 unit benches and 13    |
+|      | stage added for 833 ps fails a locked    |          | its units unchanged and no unit needs a  | fast-function-top                | bench runs pass; the     |
+|      | bench.                                   |          | bench of its own. The locked top-level   |                                  | compute bench is a       |
+|      |                                          |          | bench judges the grade at the ports.     |                                  | listed miss, as for      |
+|      |                                          |          |                                          |                                  | release 1.1              |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 5.5  | The locked 172 chains leave the spine    | high     | Flop budgets at 300 a chain: 11,700 a    | make fast-part-check-routed,     | passes (commit 61d62a9): |
+|      | 457 flops, so a 512-bit gather stage in  |          | partition, 4,500 clk and 300 hclk flops  | fast-top-scan-sim-routed         | 39 x 279-280 flops,      |
+|      | the spine needs a 17th chain.            |          | in the spine (Coppermine-EPN             |                                  | 10,904 partition and     |
+|      |                                          |          | Specification, section 14.3). The grade  |                                  | 4,043 plus 131 spine     |
+|      |                                          |          | adds no gather stage.                    |                                  | flops, 172 chains        |
+|      |                                          |          |                                          |                                  | shifted                  |
++------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
+| 5.6  | The partition and top outline goals      | medium   | The top goal is 154,400 um2, and the     | sign-off goals of both levels,   | passes (commit 61d62a9): |
+|      | disagree on growth in height: two        |          | partition grows in width first. The      | the top floorplan check          | 26,829 and 146,128 um2,  |
+|      | partition height steps give a 154,330    |          | grade keeps release 1.1's outlines,      |                                  | ratio 1.5000             |
+|      | um2 top against a 153,400 goal.          |          | which fit both goals.                    |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+

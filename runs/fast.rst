@@ -414,6 +414,16 @@ an all-gather input pin (``gin_data[67]`` to its pin register, +13.4 ps by
 the family script and +10.9 ps by the sign-off command, which times the
 port budget from its own reference register).
 
+The routed layouts of round 2 are shown below, the partition first. The
+placed layouts are ``doc/images/epn_part_fast_placed.png`` and
+``epn_top_fast_placed.png``.
+
+.. image:: ../doc/images/epn_part_fast_routed.png
+   :width: 480
+
+.. image:: ../doc/images/epn_top_fast_routed.png
+   :width: 480
+
 2.4 Power at TT
 ---------------
 
