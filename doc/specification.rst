@@ -991,11 +991,12 @@ The cell and flop counts of each level are recorded in runs/ at each synthesis.
 -------------
 
 Each level is signed off by a configuration of its own, the partition first and
-then the top. Continuous integration runs the model tests, the lock, design and
-bench checks at both levels, the mutants at the top, the flow of the partition
-through global placement with the floorplan check, the equivalence of the
-placed netlist to the RTL, the placement of the top, and an early sign-off of
-each level. The full sign-off rebuilds all levels from a clean checkout to GDS
+then the top. Continuous integration runs the model tests, the lock check of
+every configuration, and for the newest grade the design and bench checks at
+both levels, the mutants at the top, the flow of the partition through global
+placement with the floorplan check, the equivalence of the placed netlist to
+the RTL, the placement of the top, and an early sign-off of each level. The
+943 ps grade, whose RTL is frozen, runs its bench and coverage there. The full sign-off rebuilds all levels from a clean checkout to GDS
 and runs the sign-off command and the checks of section 13.3. The design is
 signed off when one such run passes at all levels.
 
