@@ -67,14 +67,17 @@ space := $(subst x,,x x)
 # ----------------------------------------------------------------------------
 # Equivalence from reset
 # ----------------------------------------------------------------------------
-# $(call prove_from_reset,FOLDER,TOP,GOLDEN,CANDIDATE,CLOCKS,RESETS,CONSTANTS,EXIT)
+# $(call prove_from_reset,FOLDER,TOP,GOLDEN,CANDIDATE,CLOCKS,RESETS,CONSTANTS,EXIT[,settled])
 # compares two RTL versions of TOP at its ports, from a reset that holds every
 # port of RESETS low for EQ_RESET_CYCLES ticks, with CONSTANTS held low. The
 # reset ports are free after that. eqcheck takes word cells on the golden side
 # only, so the candidate is lowered to Yosys gate cells, and its x bits (the
 # unreachable defaults of case selects) are read as 0. The run must end with
 # EXIT, 0 for equivalent or 1 for a difference. Any other exit fails, no
-# answer (2) included.
+# answer (2) included. A ninth argument, settled, asks instead that both be
+# equal from any power-up state once EQ_RESET_CYCLES ticks have passed, which
+# includes a reset of that length and leaves RESETS free; RESETS is then
+# unused.
 EQ_RESET_CYCLES := 8
 EQ_RESET_WALL   := 3000
 EQ_LOWER        := yosys -q
@@ -96,13 +99,13 @@ define prove_from_reset
 	  echo "verilog_design1_top: '$(2)'"; \
 	  echo "verilog_design2_top: '$(2)'"; \
 	  echo "liberty_files: $(call eq_quoted_list,$(CELL_LIBS) $(SRAM_LIBS))"; \
-	  echo "mode: reset"; \
+	  echo "mode: $(if $(9),settled,reset)"; \
 	  echo "coarse_cells: true"; \
 	  echo "fine_cells: both"; \
 	  echo "golden_x: free"; \
 	  echo "clock: $(call eq_quoted_list,$(5))"; \
-	  echo "reset: $(call eq_low_map,$(6))"; \
-	  echo "reset_cycles: $(EQ_RESET_CYCLES)"; \
+	  $(if $(9),echo "settle_ticks: $(EQ_RESET_CYCLES)";,echo "reset: $(call eq_low_map,$(6))";) \
+	  $(if $(9),,echo "reset_cycles: $(EQ_RESET_CYCLES)";) \
 	  $(if $(strip $(7)),echo "constants: $(call eq_low_map,$(7))";) \
 	  $(if $(word 2,$(5)),echo "control_rule: off";) \
 	  echo "report_json: 'report.json'"; \
