@@ -492,7 +492,8 @@ ci-frozen:
 	@$(MAKE) --no-print-directory function-part function-top FUNCTION_TOP_CHECKS=lock,design,bench,coverage
 
 ci-fast:
-	@$(MAKE) --no-print-directory GRADE=fast function-top function-part ci-part top-views ci-top
+	@$(MAKE) --no-print-directory GRADE=fast function-top function-part ci-part top-views ci-top \
+	    unit-equivalence unit-equivalence-bad
 
 # ============================================================================
 # Scan shift simulation
@@ -1934,6 +1935,16 @@ spare_distance = python3 scripts/spare_distance.py --def $(1) --unit $(SPARE_UNI
 
 .PHONY: spare-distance spare-distance-bad
 
+ifeq ($(GRADE),fast)
+# The 833 ps grade spreads its spares, so its distance figure is the reach
+# from every standard cell to the nearest spare cluster, on the routed
+# layouts of both levels.
+spare-distance:
+	@$(MAKE) --no-print-directory spare-reach SPARE_REACH_STAGE=final
+
+spare-distance-bad:
+	@$(MAKE) --no-print-directory spare-reach-bad SPARE_REACH_STAGE=final
+else
 spare-distance:
 	@mkdir -p $(SPARE_DIR)
 	@start=$$SECONDS; \
@@ -1954,6 +1965,7 @@ spare-distance-bad:
 	grep -q "FAIL no LEF size for SDFHx1_ASAP7_75t_XL" $(SPARE_BAD_DIR)/unknown_cell.log
 	@grep -h "FAIL" $(SPARE_BAD_DIR)/*.log
 	@echo "spare-distance-bad: the report failed on every bad input, as it must"
+endif
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair cells
@@ -2367,6 +2379,43 @@ unit-benches: eco2-src
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed, $$missed listed misses"; [ $$failed -eq 0 ]
+
+# The two units that the grade changes for timing, the MAC array and the
+# requantization, are proved equal to release 1.1's at their ports: the MAC
+# array from reset, at the design's 8 lanes, and the requantization from any
+# power-up state once 8 clk ticks have passed, which holds a reset of 8
+# ticks too (its proof from reset gave no answer in 40 minutes). Their port
+# behaviour is then that which the unit benches of release 1.1 judge. Each
+# bad input must be told apart: a MAC array whose row copies of first take
+# the entry's last, and a requantization whose negative increment is two
+# less than half.
+UNIT_EQ_DIR := $(BUILD)/unit_equivalence
+
+# $(call unit_equivalence,NAME,UNIT,CANDIDATE,SED,EXIT[,settled]) compares
+# release 1.1's UNIT with CANDIDATE after the edit SED, which must change the
+# copy.
+define unit_equivalence
+	rm -rf $(UNIT_EQ_DIR)/$(1) && mkdir -p $(UNIT_EQ_DIR)/$(1)/src
+	sed 's/parameter LANES = 16/parameter LANES = 8/' $(ECO2_SRC)/rtl/part/$(2).v > $(UNIT_EQ_DIR)/$(1)/src/golden.v
+	sed -e 's/parameter LANES = 16/parameter LANES = 8/' -e '$(4)' $(3) > $(UNIT_EQ_DIR)/$(1)/src/candidate.v
+	$(if $(4),sed 's/parameter LANES = 16/parameter LANES = 8/' $(3) | cmp -s - $(UNIT_EQ_DIR)/$(1)/src/candidate.v \
+	    && { echo "unit_equivalence: the edit of $(1) changes nothing"; exit 1; } || true)
+	$(if $(filter epn_mac_array,$(2)),grep -q 'parameter LANES = 8' $(UNIT_EQ_DIR)/$(1)/src/golden.v \
+	    && grep -q 'parameter LANES = 8' $(UNIT_EQ_DIR)/$(1)/src/candidate.v)
+	$(call prove_from_reset,$(UNIT_EQ_DIR)/$(1)/proof,$(2),$(UNIT_EQ_DIR)/$(1)/src/golden.v,$(UNIT_EQ_DIR)/$(1)/src/candidate.v,clk,rst_n,,$(5),$(6))
+endef
+
+.PHONY: unit-equivalence unit-equivalence-bad
+
+unit-equivalence: eco2-src
+	$(call unit_equivalence,mac_array,epn_mac_array,rtl/fast/epn_mac_array.v,,0)
+	$(call unit_equivalence,requant,epn_requant,rtl/fast/epn_requant.v,,0,settled)
+	@echo "unit-equivalence: the MAC array equals release 1.1's from reset, the requantization once settled"
+
+unit-equivalence-bad: eco2-src
+	$(call unit_equivalence,mac_array_bad,epn_mac_array,rtl/fast/epn_mac_array.v,s/row_first <= entry_first/row_first <= entry_last/,1)
+	$(call unit_equivalence,requant_bad,epn_requant,rtl/fast/epn_requant.v,s/partial_half - 47'\''d1/partial_half - 47'\''d2/,1,settled)
+	@echo "unit-equivalence-bad: both bad inputs told apart"
 
 # The project's checks on the grade's routed layouts, with the sign-off
 # command's parasitics, and its benches. Each runs even when an earlier one
