@@ -231,12 +231,16 @@ passed.
 |      |                                          |          |                                          | record 833 ps Grade, section     | sets                     |
 |      |                                          |          |                                          | 3.1)                             |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
-| 5.4  | The locked unit benches fix release      | high     | The grade keeps every unit latency, so   | make fast-unit-benches, make     | passes (commit 9d04a6b): |
-|      | 1.1's unit latencies and clock, so a     |          | the unit benches of release 1.1 judge    | fast-grade-bench, make           | 9 unit benches and 13    |
-|      | stage added for 833 ps fails a locked    |          | its units unchanged and no unit needs a  | fast-function-top                | bench runs pass; the     |
-|      | bench.                                   |          | bench of its own. The locked top-level   |                                  | compute bench is a       |
-|      |                                          |          | bench judges the grade at the ports.     |                                  | listed miss, as for      |
-|      |                                          |          |                                          |                                  | release 1.1              |
+| 5.4  | The locked unit benches fix release      | high     | The grade keeps every unit latency, so   | make fast-unit-benches, make     | passes (commits 9d04a6b  |
+|      | 1.1's unit latencies and clock, so a     |          | the unit benches of release 1.1 judge    | fast-unit-equivalence, make      | and 0cc4eec): 9 unit     |
+|      | stage added for 833 ps fails a locked    |          | its units unchanged and no unit needs a  | fast-unit-equivalence-bad, make  | benches and 13 bench     |
+|      | bench.                                   |          | bench of its own. The two units that it  | fast-grade-bench, make           | runs pass, the MAC array |
+|      |                                          |          | changes, the MAC array and the           | fast-function-top                | is proved equal from     |
+|      |                                          |          | requantization, are proved equal to      |                                  | reset and the            |
+|      |                                          |          | release 1.1's at their ports. The locked |                                  | requantization once      |
+|      |                                          |          | top-level bench judges the grade at the  |                                  | settled; the compute     |
+|      |                                          |          | ports.                                   |                                  | bench is a listed miss,  |
+|      |                                          |          |                                          |                                  | as for release 1.1       |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 5.5  | The locked 172 chains leave the spine    | high     | Flop budgets at 300 a chain: 11,700 a    | make fast-part-check-routed,     | passes (commit 61d62a9): |
 |      | 457 flops, so a 512-bit gather stage in  |          | partition, 4,500 clk and 300 hclk flops  | fast-top-scan-sim-routed         | 39 x 279-280 flops,      |

@@ -1072,7 +1072,11 @@ Unit in ``rtl/fast``         Change against the frozen unit
 
 No unit of the grade changes its latency, so the unit benches of release 1.1
 judge the grade's units as they stand, and the top-level bench of release 1.1
-judges the grade at the ports.
+judges the grade at the ports. The MAC array and the requantization are
+proved equal to release 1.1's at their ports by the equivalence tool
+(``make fast-unit-equivalence``): the MAC array at 8 lanes from a reset of 8
+clk ticks, the requantization from any power-up state once 8 ticks have
+passed.
 
 14.3 Scan and flop budgets
 --------------------------
