@@ -507,5 +507,13 @@ setup +21.0 ps and hold +5.2 ps. The run shared the machine with the work
 on the 833 ps grade, and the machine's memory peaked at 46.0 GB of 47 GB
 at 21:50, so the run's own peak is not known; the kernel killed no process
 of the run. The layouts of the 943 ps grade built again in the working
-build from commit 8981917 also equal these, and no later commit changes an
-input of them.
+build from commit 8981917 also equal these.
+
+Commits 5d681f5 and later change scripts that the 943 ps grade reads (the
+spare placement moved into one script for both levels), so its layouts were
+built again from commit f9290ed and, beside it, from a clone of commit
+10e4761: ``make part-gds top-gds`` and then the ECO layouts of releases 1.0
+and 1.1 with their tops and views, in about 11 and 8 minutes. Every DEF, GDS,
+netlist, Liberty and LEF file of the three designs, 154 under the two ECO
+folders and those of the frozen design, is equal between the two builds
+byte for byte, so the run of this section stands for main as it is.
