@@ -179,8 +179,19 @@ reset of ``hresetn`` and ``rst_n`` held low for 8 ticks (in two modes),
 registers paired by name, registers alike after a few ticks, and the
 synthesis stages of the old or of the new value as hints. Two more were
 stopped by hand before they ended, one of them the routed top as the
-routing stage wrote it against the RTL of the old value, so it is not
-known whether the tool can prove the routed top at all.
+routing stage wrote it against the RTL of the old value.
+
+That job was run again to its end from commit f9290ed: the grade's routed
+top, unchanged, against the grade's RTL in the job of ``make
+fast-id-metal-equivalence``. It also ended without an answer (exit 2,
+412 s), with the same diagnosis: no relation between the registers, the
+45 copied clock gates and 46 spare flip-flops without a partner, and a scan
+flip-flop that may hold the complement of its register. The tool takes
+complements only with registers paired by name and plain controls; two
+such jobs, with copied clock gates allowed, ended without an answer as
+well (exit 2): under that pairing 540 points differed, beside registers that no name pairs. The tool therefore gives no
+answer for the grade's routed top whether or not the ID changes, and the
+open item is one of the tool's reach on this netlist, not of the change.
 
 The placed netlist with the same rewiring was written by the stage from
 the placed top, with the routing steps left out. There the same proof
