@@ -517,3 +517,64 @@ and 1.1 with their tops and views, in about 11 and 8 minutes. Every DEF, GDS,
 netlist, Liberty and LEF file of the three designs, 154 under the two ECO
 folders and those of the frozen design, is equal between the two builds
 byte for byte, so the run of this section stands for main as it is.
+
+3.2 Release 2.0: make signoff
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of commit
+5eeb482, with the locked limits beside it, from 23:29 to 01:31 (7,317 s).
+It built both levels of the 833 ps grade from the sources to GDS, ran the
+sign-off command on the partition and then on the top, then the project's
+checks on the routed layouts with the command's parasitics, and wrote and
+checked the ``fast`` hand-off set. Every step ended with exit 0, and the
+lock check passed at both configurations. The step times are listed below.
+
+========================================  ===========  ====
+Step                                      Time (s)     Exit
+========================================  ===========  ====
+Layouts of both levels                    425          0
+Partition sign-off                        2,506        0
+Top sign-off                              3,861        0
+Project checks                            381          0
+Hand-off, its check and its bad inputs    140          0
+Whole run                                 7,317        0
+========================================  ===========  ====
+
+.. code-block:: text
+
+   SIGNOFF PASS epn_part_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS epn_top_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat_timing: func setup at SS: WNS 23.7 ps, TNS 0.0 ps
+   flat_timing: func hold at FF: WNS 5.7 ps, TNS 0.0 ps
+   flat_timing: shift setup at SS: WNS 2180.1 ps, TNS 0.0 ps
+   flat_timing: shift hold at FF: WNS 5.7 ps, TNS 0.0 ps
+   clock_skew: epn_top SS, 47869 sinks: nominal insertion 543.9 ps, skew 48.5 ps; derated insertion 571.1 ps, skew 87.8 ps
+   ir_drop_sum: VDD  partition 0.446% + top 1.381% = 1.826%  ok
+   ir_drop_sum: VSS  partition 0.413% + top 1.714% = 2.127%  ok
+   vt_share: flat 4 x partition + top   cells  204,150  SLVT  17,541    8.59% of cells  ok
+   gather_latency: PASS, all-gather at most 2 cycles against a limit of 5
+   slot_latency: 6 cycles from slot to symbol, as in the frozen design
+   spare_reach: farthest cell output1054 at 31.34 um from a cluster, limit 40.0 um
+   spare_reach: farthest cell rebuffer2211 at 35.79 um from a cluster, limit 40.0 um
+   SCAN PASS 172 chains shifted 704 cycles, 127 to 280 flops
+   check_floorplan: utilization 53.7 % (cells 7294 um2 over 13592 um2 free of SRAMs and keep-outs), with SRAMs 72.0 %
+   handoff_check: build/handoff/fast holds 32 of 32 views, 0 faults
+
+The four-state reset simulation, the 13 runs of the locked top-level bench
+and the unit benches passed as well; the compute side's unit bench is the
+listed miss of ``tb/pending`` (1 of 17 runs passed). The partition's draw
+caught 26 of 30 mutants and 17 of 20 in control logic, with the survivors
+of release 1.1's draw (run record Mutants, section 4), and the top's 29 of
+30 and 20 of 20, its survivor being top 23 (run record Mutants, section 8).
+
+Every figure equals that of the working build of section 2.3, and the
+sign-off command's record check found the figures of ``runs/signoff.csv``
+unchanged. The layouts built again from main at commit 13db53f equal the
+run's DEF, GDS and routed netlists byte for byte, and no later commit
+changes an input of them.
+
+The run's processes held at most 16.0 GiB of resident memory together,
+sampled every 20 s, during the top's sign-off, and its largest process held
+12.8 GiB. It shared the machine with a run of continuous integration, the
+proofs of the grade's units and the rebuilds of section 3.1; the machine's
+memory in use stayed under 21.2 GiB of its 47 GiB.
