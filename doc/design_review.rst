@@ -217,12 +217,12 @@ passed.
 |      |                                          |          | while in reset. This holds in the        |                                  |                          |
 |      |                                          |          | functional mode.                         |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
-| 5.2  | In the release 1.1 run the lock check    | medium   | Every whole run is made on a clone with  | the clean-clone runs of make     | passes: the lock check   |
-|      | read not applicable at five              |          | the lock beside it, so the lock check    | signoff-1.1 and make signoff,    | passed at all six        |
-|      | configurations, because the locked files |          | judges each configuration.               | each with                        | configurations of the    |
-|      | were not beside the clone.               |          |                                          | SIGNOFF_FLAGS=--release and the  | 943 ps grade and at both |
-|      |                                          |          |                                          | lock beside the clone (run       | of the 833 ps grade      |
-|      |                                          |          |                                          | record 833 ps Grade, section 3)  |                          |
+| 5.2  | In the release 1.1 run the lock check    | medium   | Every whole run is made on a clone with  | the clean-clone runs of make     | passes (commits 10e4761  |
+|      | read not applicable at five              |          | the lock beside it, so the lock check    | signoff-1.1 and make signoff,    | and 5eeb482): the lock   |
+|      | configurations, because the locked files |          | judges each configuration.               | each with                        | check passed at all six  |
+|      | were not beside the clone.               |          |                                          | SIGNOFF_FLAGS=--release and the  | configurations of the    |
+|      |                                          |          |                                          | lock beside the clone (run       | 943 ps grade and at both |
+|      |                                          |          |                                          | record 833 ps Grade, section 3)  | of the 833 ps grade      |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 5.3  | The schedule of make signoff-1.1, two    | medium   | One clean-clone run of make signoff-1.1  | make signoff-1.1                 | passes (commit 10e4761): |
 |      | tops at a time, has never run end to     |          | with the lock beside it.                 | SIGNOFF_FLAGS=--release on a     | every step exit 0 in     |

@@ -9,7 +9,12 @@ Release 2.0 is the 833 ps grade (1.2 GHz) of Coppermine-EPN. It carries the
 function of release 1.1, both ECO changes included, with release 1.1's
 ports, pin order, outlines, register map, lane count and cycle counts, on
 new base layers. Its views are the ``fast`` set of ``make handoff``
-(Coppermine-EPN Integration Notes, section 11). @RELEASE_RUN@
+(Coppermine-EPN Integration Notes, section 11). It is released from commit
+5eeb482: one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, with
+the locked limits beside it, built both levels from the sources to GDS and
+gave SIGNOFF PASS at both under the sign-off command's release bars, with
+the lock judged at each, every project check passing flat and the ``fast``
+hand-off set of 32 views (run record 833 ps Grade, section 3.2).
 
 The changes against release 1.1 are listed below.
 
@@ -30,6 +35,21 @@ Spares spread over both levels          200 in each partition and 276 in the spi
                                         cell more than 36 um from a cluster
 Vt mix                                  SLVT 8.59% of the cells flat, against 8.29%
 ======================================  ==================================================
+
+For the SoC, release 2.0 takes release 1.1's place in the floorplan with
+the same outline, pins and pin order, and three things change:
+
+- ``clk`` runs at 833 ps, and the SoC meets the tighter external delays of
+  the clk ports: 374 ps on the hyperprior ports, 332 ps on the latent ports
+  and 291 ps on the rANS lane ports, against 423, 376 and 329 ps. The AHB-Lite
+  ports keep 1.0 ns at hclk.
+- The SoC's clock tree matches the grade's own insertion at the port
+  registers: a mean arrival of 501.5 ps at SS, 396.8 ps at TT and 342.4 ps
+  at FF on the clk ports (Coppermine-EPN Integration Notes, section 11).
+- Every view is taken from the ``fast`` set, never mixed with release 1.1's,
+  because the base layers are new. Software reads the same ID, 0x4550_4E01,
+  so the SoC tells the grades apart by its own identification until a later
+  revision changes the ID in metal.
 
 Release 2.0 is signed off by ``make signoff``, and releases 1.0 and 1.1 by
 ``make signoff-1.1``, which holds what ``make signoff`` held before. The
