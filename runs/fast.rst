@@ -463,7 +463,7 @@ after 15 minutes and started again with ``--record``.
 
 The proof that the grade's requantization equals release 1.1's, from a
 reset of 8 ticks, was stopped after 40 minutes of its 50-minute budget
-without an answer; the same units proved equal in 4 s once the proof asked
+without an answer; the same units proved equal in under a minute once the proof asked
 for equality after 8 ticks from any power-up state, which includes that
 reset (``make fast-unit-equivalence``). The MAC array's proof from reset
 passed at once.
