@@ -525,6 +525,16 @@ netlist, Liberty and LEF file of the three designs, 154 under the two ECO
 folders and those of the frozen design, is equal between the two builds
 byte for byte, so the run of this section stands for main as it is.
 
+The memory of ``make signoff-1.1`` was measured afterwards in the working
+build of commit 53486c6, on those layouts, by its two phases that run side
+by side: the three partitions' sign-off runs (2,803 to 3,020 s, each
+SIGNOFF PASS) and the tops of the frozen design and release 1.0 (3,933 and
+3,927 s, each SIGNOFF PASS), each run under ``--release``. The resident
+memory of all their processes, sampled every 20 s, peaked at 29.7 GiB in the
+first phase and 31.8 GiB in the second, and the largest process held
+11.6 GiB. The top of release 1.1 runs alone after them, and the layouts and
+project checks take less.
+
 3.2 Release 2.0: make signoff
 -----------------------------
 
