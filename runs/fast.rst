@@ -532,8 +532,8 @@ SIGNOFF PASS) and the tops of the frozen design and release 1.0 (3,933 and
 3,927 s, each SIGNOFF PASS), each run under ``--release``. The resident
 memory of all their processes, sampled every 20 s, peaked at 29.7 GiB in the
 first phase and 31.8 GiB in the second, and the largest process held
-11.6 GiB. The top of release 1.1 runs alone after them, and the layouts and
-project checks take less.
+11.6 GiB. The top of release 1.1 then runs alone, and was not measured; a
+single top run of the 833 ps grade held at most 16.0 GiB (section 3.2).
 
 3.2 Release 2.0: make signoff
 -----------------------------
