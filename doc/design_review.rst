@@ -40,9 +40,10 @@ passed.
 | 1.3  | With handshake signals idling at 1,      | high     | A four-phase handshake idling at zero.   | +test=reset_clk,                 | passes (commit 5183e2c)  |
 |      | ``hresetn`` alone clears the request     |          | Each domain synchronizes the other's     | +test=reset_hclk,                |                          |
 |      | toggle and the clk side runs a phantom   |          | reset, both halves are held in reset     | +test=reset_both, with COMMANDS  |                          |
-|      | request. ``rst_n`` alone clears the seen |          | while either reset is low, and an access | showing no replay                |                          |
-|      | flop, and the last request runs again.   |          | outstanding at ``rst_n`` completes with  |                                  |                          |
-|      |                                          |          | ERROR.                                   |                                  |                          |
+|      | request. ``rst_n`` alone clears the seen |          | while either reset is low. An access     | showing no replay                |                          |
+|      | flop, and the last request runs again.   |          | outstanding at ``rst_n`` completes as    |                                  |                          |
+|      |                                          |          | the Interface Specification, section     |                                  |                          |
+|      |                                          |          | 5.6, gives.                              |                                  |                          |
 +------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------+
 | 1.4  | About 280 ps of each clock path lies     | high     | The nominal spread is budgeted at 70 ps  | insertion and skew check,        | passes on the routed     |
 |      | below the common trunk. The 5% derates   |          | (40 in a partition, 5 at the branches,   | nominal and derated at each      | layouts: 39.4 ps nominal,|

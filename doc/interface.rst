@@ -129,9 +129,10 @@ endian, with full 32-bit address decoding. Only word accesses (HSIZE = 2,
 HADDR[1:0] = 0) are legal, and any other size or alignment gets ERROR. An
 unmapped address gets ERROR. IDLE and BUSY transfers get OKAY with no wait
 state. SEQ transfers are served as single transfers, and HBURST and HPROT are
-ignored. ERROR is the usual two-cycle response.
+ignored. ERROR is the usual two-cycle response. An access answered with ERROR
+has no effect, except one outstanding when ``rst_n`` asserts (section 5.6).
 
-The ID register is served in the hclk domain without wait states. All other
+The ID register is served in the hclk domain with one wait state. All other
 accesses cross to ``clk`` by a four-phase request and acknowledge handshake
 that idles at zero with held data, and the response returns the same way, each
 through two-flop synchronizers. These accesses insert wait states, and the
@@ -176,9 +177,9 @@ Unused bits read 0 and are ignored on write. WIDTH and HEIGHT store any value
 that fits their fields, and the size is checked when START is written. BUSY is
 high from an accepted START until the last latent beat of the image has been
 sent. On that edge BUSY falls and DONE rises, and POSITIONS then equals W x H.
-START clears DONE and POSITIONS. COMMANDS counts each write that is performed
-in the clk domain, to a register or a window, and a write answered with ERROR
-is not counted. A broadcast write counts once.
+START clears DONE and POSITIONS. COMMANDS counts each write to a register or a
+window that the clk domain performs, a CTRL write with START = 0 included, and
+a write answered with ERROR is not counted. A broadcast write counts once.
 
 
 4 Partition windows
@@ -327,12 +328,16 @@ behind it is in reset.
 | Reset        | clk domain                           | hclk domain and AHB              | Data ports                 |
 +==============+======================================+==================================+============================+
 | ``rst_n``    | The engine, register file, lanes,    | The slave runs and answers ID    | ``hyp_ready``,             |
-|              | latent output and partitions are     | reads. It answers each access    | ``rans_slot_ready``,       |
-|              | reset, and an image in progress is   | that needs the clk domain with   | ``rans_res_valid`` and     |
-|              | abandoned. Registers return to their | ERROR until the hclk copy of     | ``lat_valid`` are low from |
-|              | reset values. Memory contents are    | ``rst_n`` is released.           | the third clk edge after   |
-|              | kept, and parts held in a staging    |                                  | ``rst_n`` falls, and stay  |
-|              | register are lost.                   |                                  | low until an image starts. |
+|              | latent output and partitions are     | reads. An access that needs the  | ``rans_slot_ready``,       |
+|              | reset, and an image in progress is   | clk domain gets ERROR when its   | ``rans_res_valid`` and     |
+|              | abandoned. Registers return to their | address phase is sampled after   | ``lat_valid`` are low from |
+|              | reset values. Memory contents are    | ``rst_n`` falls, until the reset | the third clk edge after   |
+|              | kept, and the parts held in a        | has ended (section 5.7). One     | ``rst_n`` falls.           |
+|              | staging register are undefined until | outstanding at the fall          | ``hyp_ready`` rises again  |
+|              | they are written again.              | completes as given in section    | once the reset has ended   |
+|              |                                      | 5.6.                             | (section 2.2), and the     |
+|              |                                      |                                  | other three stay low until |
+|              |                                      |                                  | an image starts.           |
 +--------------+--------------------------------------+----------------------------------+----------------------------+
 | ``hresetn``  | The engine goes on, and an image in  | The slave and the hclk half of   | Unaffected.                |
 |              | progress completes. The register     | the crossing are reset.          |                            |
@@ -350,10 +355,14 @@ behind it is in reset.
 ---------------------------------
 
 An AHB access is outstanding from its address phase until its response. When
-``rst_n`` asserts with an access outstanding, the access completes with ERROR.
-The ERROR does not tell whether the clk domain had performed it. A register
-write is lost with the reset anyway, while a memory word that it committed
-stays in the memory, and the host must repeat the access.
+``rst_n`` asserts with an access outstanding, the access completes with ERROR,
+unless its response ends on the first or second hclk edge after the fall. It
+then completes with OKAY, because the clk domain performed it before the reset.
+The ERROR does not tell whether the clk domain had performed the access. A
+register write is cleared by the reset either way, while a memory word that it
+committed stays in the memory. A broadcast commit cut this way can reach some
+partitions and not others. The host must repeat an access that ended with
+ERROR.
 
 When ``hresetn`` asserts with an access outstanding, the master is reset with
 the fabric and sees no response. An access that the clk domain has taken is
@@ -371,12 +380,11 @@ The first access after each reset is served as follows.
   until the internal hclk reset has ended, about three hclk edges later, and
   the access is then served as usual. A write in that cycle is performed, not
   lost.
-* After ``rst_n`` alone, an access that needs the clk domain gets ERROR until
-  the hclk copy of ``rst_n`` is released, about three hclk edges after
-  ``rst_n`` rises. An access in the first hclk cycle after ``rst_n`` rises
-  therefore gets ERROR, and ID reads get OKAY. Later accesses are served. The
-  first START must follow new writes of WIDTH and HEIGHT, because their reset
-  values are illegal.
+* After ``rst_n`` alone, an access that needs the clk domain gets ERROR when
+  its address phase is sampled on the first or second hclk edge after
+  ``rst_n`` rises, either response on the third, and is served from the
+  fourth. ID reads get OKAY. The first START must follow new writes of WIDTH
+  and HEIGHT, because their reset values are illegal.
 * After both resets, the access is captured and held as after ``hresetn``, and
   it then gets ERROR if the crossing is still in reset.
 
@@ -448,7 +456,7 @@ captured by a register within 20 um of its pin.
 +-----------------+-------+---------+----------------------------------------------------------------------+
 | ``lat_data``    | out   | 128     | byte j is the latent of channel 16g+j                                |
 +-----------------+-------+---------+----------------------------------------------------------------------+
-| ``lat_free``    | in    | 1       | pulse, the spine has sent one position of this partition             |
+| ``lat_free``    | in    | 1       | pulse, one latent reservation is returned (section 6.3)              |
 +-----------------+-------+---------+----------------------------------------------------------------------+
 | ``slot_valid``  | in    | 1       | a slot, sent only against a credit                                   |
 +-----------------+-------+---------+----------------------------------------------------------------------+
@@ -522,7 +530,8 @@ partition obeys the following rules at its ports.
 * The partition starts with LAT_SLOTS latent reservations. It takes one when it
   gives the first slot credit of a position and gets one back on each
   ``lat_free`` pulse. The spine accepts each ``lat_valid`` into its alignment
-  buffer and pulses ``lat_free`` to all four once it has sent a position.
+  buffer and pulses ``lat_free`` to all four once beat 0 of a position has
+  been sent and its beat 1 has left the alignment buffers.
 * The partition pulses ``slot_credit`` once for each index in its queue whose
   position holds a latent reservation. The lane sends ``slot_valid`` only
   against a credit, the partition accepts each slot and the spine accepts each

@@ -851,17 +851,16 @@ and all of them leave reset on one edge.
 
 Both halves of the AHB crossing are held in reset while either reset is
 asserted. A reset of one domain alone can then neither replay nor invent a
-transfer. While the clk domain or the crossing is in reset, the AHB slave
-answers each access that needs the clk domain with ERROR, and an access
-outstanding when ``rst_n`` asserts completes with ERROR. The response logic of
-the AHB slave takes ``hresetn`` straight from the pin as a synchronous reset,
-and its address-phase capture has no reset. Neither waits for the delayed
-internal reset, and an access that starts in the first hclk cycle after
-``hresetn`` rises is not lost. For these registers ``hresetn`` is a data
-input, so the SoC must release it synchronously to hclk, and it is timed as
-an hclk input with the AHB-Lite budget of 1.0 ns. Only the reset
-synchronizers take it asynchronously. The outcome of each reset at the ports and the minimum reset
-lengths are given in the Coppermine-EPN Interface Specification, section 5.
+transfer. The response logic of the AHB slave takes ``hresetn`` straight from
+the pin as a synchronous reset, and its address-phase capture has no reset.
+Neither waits for the delayed internal reset, and an access that starts in the
+first hclk cycle after ``hresetn`` rises is not lost. For these registers
+``hresetn`` is a data input, so the SoC must release it synchronously to hclk,
+and it is timed as an hclk input with the AHB-Lite budget of 1.0 ns. Only the
+reset synchronizers take it asynchronously. The outcome of each reset at the
+ports, an access outstanding at a reset included (section 5.6), and the
+minimum reset lengths are given in the Coppermine-EPN Interface Specification,
+section 5.
 
 
 11 Test
