@@ -647,7 +647,8 @@ FLAT_CORNER=$(2) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_
 	    FLAT_PARASITICS=$(FLAT_PARASITICS) $(4) $(TIMING) $(1) > $(3) 2>&1
 endef
 
-# Setup at SS and hold at FF, in both modes, one session each.
+# Setup and hold at SS and at FF, in both modes, one session a mode and
+# corner.
 flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)/flat
 	@status=0; \
@@ -684,11 +685,14 @@ clock-skew-part:
 	@$(MAKE) --no-print-directory clock-skew FLAT_TOP_NETLIST= SKEW_DIR=$(FLAT_DIR)/skew_part \
 	    FLAT_PART_DB=$(PART_TREE_DB) FLAT_PART_NETLIST=$(call estimate_name,$(PART_TREE_DB)).v
 
-# Flat timing must fail on a missing netlist and on a top register whose
-# clock is tied off.
-FLAT_BAD     := tests/fixtures/flat_bad
-FLAT_BAD_DIR := $(FLAT_DIR)/flat_bad
-flat-timing-bad: $(FLAT_INPUTS)
+# Flat timing must fail on a missing netlist, on a top register whose
+# clock is tied off and, on both levels' clock-tree databases, on a top
+# register whose clock comes late and so misses hold at SS.
+FLAT_BAD       := tests/fixtures/flat_bad
+FLAT_BAD_DIR   := $(FLAT_DIR)/flat_bad
+TOP_TREE_DB    := $(TOP_DIR)/3_cts.odb
+PART_TREE_WIRE := $(call estimate_name,$(PART_TREE_DB))
+flat-timing-bad: $(FLAT_INPUTS) $(PART_TREE_WIRE).spef
 	@mkdir -p $(FLAT_BAD_DIR)
 	! $(call flat_run,scripts/flat_timing.tcl,SS,$(FLAT_BAD_DIR)/missing.log,SIGNOFF_MODE=func \
 	    FLAT_REPORT_DIR=$(FLAT_BAD_DIR) FLAT_PART_NETLIST=$(FLAT_BAD_DIR)/missing.v)
@@ -699,8 +703,16 @@ flat-timing-bad: $(FLAT_INPUTS)
 	! $(call flat_run,scripts/flat_timing.tcl,SS,$(FLAT_BAD_DIR)/top_cut.log,SIGNOFF_MODE=func \
 	    FLAT_REPORT_DIR=$(FLAT_BAD_DIR) FLAT_TOP_NETLIST=$(FLAT_BAD_DIR)/top_cut.v FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/top_cut.spef)
 	grep -F -q -f $(FLAT_BAD)/expected.txt $(FLAT_BAD_DIR)/top_cut.log
-	@grep -h "FAIL" $(FLAT_BAD_DIR)/missing.log $(FLAT_BAD_DIR)/top_cut.log
-	@echo "flat-timing-bad: the check failed on both bad inputs, as it must"
+	LEVEL_EDIT=$(FLAT_BAD)/late_clock.tcl LEVEL_DB=$(TOP_TREE_DB) LEVEL_SPEF=$(FLAT_BAD_DIR)/top_late.spef \
+	    LEVEL_NETLIST=$(FLAT_BAD_DIR)/top_late.v $(TIMING) scripts/level_parasitics.tcl \
+	    > $(FLAT_BAD_DIR)/top_late_edit.log 2>&1
+	! $(call flat_run,scripts/flat_timing.tcl,SS,$(FLAT_BAD_DIR)/top_late.log,SIGNOFF_MODE=func \
+	    FLAT_REPORT_DIR=$(FLAT_BAD_DIR) FLAT_PARASITICS=estimated \
+	    FLAT_PART_NETLIST=$(PART_TREE_WIRE).v FLAT_PART_SPEF=$(PART_TREE_WIRE).spef \
+	    FLAT_TOP_NETLIST=$(FLAT_BAD_DIR)/top_late.v FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/top_late.spef)
+	grep -F -q -f $(FLAT_BAD)/expected_hold.txt $(FLAT_BAD_DIR)/top_late.log
+	@grep -h "FAIL" $(FLAT_BAD_DIR)/missing.log $(FLAT_BAD_DIR)/top_cut.log $(FLAT_BAD_DIR)/top_late.log
+	@echo "flat-timing-bad: the check failed on all three bad inputs, as it must"
 
 # The clock check must fail on the placed databases, which have no tree,
 # and on the partition's tree with its largest leaf buffer starved.

@@ -975,7 +975,7 @@ Check                           Measures
 ==============================  ================================================
 Floorplan and scan check        utilization as section 8.2 defines it, keep-outs, pin sides and tracks of all four copies, macro orientation, chain lengths and domains, routing layers
 Insertion and skew check        insertion and skew from the corner pin at each corner, nominal and derated, both held to section 9
-Flat timing                     setup and hold across both levels with extracted parasitics, in both modes
+Flat timing                     setup and hold at SS and at FF across both levels with extracted parasitics, in both modes
 Scan shift simulation           a pattern shifted through each chain, inversions included
 Four-state reset simulation     no control output unknown after reset
 Vt mix                          SLVT share of the cells at each level

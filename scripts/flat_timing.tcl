@@ -1,5 +1,5 @@
 # ============================================================================
-# flat_timing.tcl : setup or hold across both levels, one corner
+# flat_timing.tcl : setup and hold across both levels, one corner
 # ============================================================================
 
 set check flat_timing
@@ -10,14 +10,6 @@ set report_dir     $::env(FLAT_REPORT_DIR)
 set report_stem    $report_dir/${mode}_$corner
 set allow_negative [expr {[info exists ::env(FLAT_ALLOW_NEGATIVE)] && $::env(FLAT_ALLOW_NEGATIVE) eq "1"}]
 file mkdir $report_dir
-
-if {$corner eq "FF"} {
-    set side       min
-    set check_name hold
-} else {
-    set side       max
-    set check_name setup
-}
 
 # ----------------------------------------------------------------------------
 # Clocks and constraints
@@ -100,38 +92,49 @@ foreach instance $partitions {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-set worst [worst_slack -$side]
-set total [total_negative_slack -$side]
-report_checks -path_delay $side -group_path_count 10 -format end > $report_stem.rpt
-report_checks -path_delay $side -format full_clock_expanded -fields {cap slew fanout} >> $report_stem.rpt
+set misses {}
+foreach {check_name side} {setup max hold min} {
+    set stem  ${report_stem}_$check_name
+    set worst [worst_slack -$side]
+    set total [total_negative_slack -$side]
+    report_checks -path_delay $side -group_path_count 10 -format end > $stem.rpt
+    report_checks -path_delay $side -format full_clock_expanded -fields {cap slew fanout} >> $stem.rpt
 
-puts [format "%s: %s %s at %s: WNS %.1f ps, TNS %.1f ps" $check $mode $check_name $corner $worst $total]
+    puts [format "%s: %s %s at %s: WNS %.1f ps, TNS %.1f ps" $check $mode $check_name $corner $worst $total]
 
-if {[llength $boundary]} {
-    set crossing [find_timing_paths -through $boundary -path_delay $side -group_path_count 5 -sort_by_slack]
-    if {[llength $crossing] == 0} {
-        stop "no timed path crosses the partition boundary in $mode mode"
+    if {[llength $boundary]} {
+        set crossing [find_timing_paths -through $boundary -path_delay $side -group_path_count 5 -sort_by_slack]
+        if {[llength $crossing] == 0} {
+            stop "no timed $check_name path crosses the partition boundary in $mode mode"
+        }
+        report_checks -through $boundary -path_delay $side -group_path_count 10 -format end > $stem.boundary.rpt
+        report_checks -through $boundary -path_delay $side -group_path_count 3 -format full_clock_expanded \
+            -fields {cap slew fanout} >> $stem.boundary.rpt
+
+        puts [format "%s: %s %s at %s across the partition boundary: worst slack %.1f ps" \
+            $check $mode $check_name $corner [get_property [lindex $crossing 0] slack]]
+        foreach path_end [lrange $crossing 0 4] {
+            puts [format "%s:   %8.1f ps  %s -> %s" $check [get_property $path_end slack] \
+                [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+        }
     }
-    report_checks -through $boundary -path_delay $side -group_path_count 10 -format end > $report_stem.boundary.rpt
-    report_checks -through $boundary -path_delay $side -group_path_count 3 -format full_clock_expanded \
-        -fields {cap slew fanout} >> $report_stem.boundary.rpt
 
-    puts [format "%s: %s %s at %s across the partition boundary: worst slack %.1f ps" \
-        $check $mode $check_name $corner [get_property [lindex $crossing 0] slack]]
-    foreach path_end [lrange $crossing 0 4] {
-        puts [format "%s:   %8.1f ps  %s -> %s" $check [get_property $path_end slack] \
-            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    if {$worst < 0} {
+        lappend misses [format "%s %s at %s misses by %.1f ps" $mode $check_name $corner [expr {-$worst}]]
     }
 }
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-if {$worst < 0} {
+if {[llength $misses]} {
     if {$allow_negative} {
         puts "$check: negative slack reported, not failed, because this is a placement-stage run"
     } else {
-        stop "$mode $check_name at $corner misses by [format %.1f [expr {-$worst}]] ps"
+        foreach miss [lrange $misses 0 end-1] {
+            puts "$check: FAIL $miss"
+        }
+        stop [lindex $misses end]
     }
 }
 puts "$check: done $mode $corner"
