@@ -75,3 +75,11 @@ fast_top_cts_r2,clock tree,12.4,0.0,5.3,,,
 fast_top_route_r2,detailed route,31.1,0.0,9.6,0,0,111693
 fast_part_signoff,sign-off,10.9,0.0,6.1,0,0,19137
 fast_top_signoff,sign-off,43.2,0.0,5.8,0,0,111693
+flat_frozen_ss,flat timing SS,20.3,0.0,27.8,,,
+flat_frozen_ff,flat timing FF,235.6,0.0,5.2,,,
+flat_release_1_0_ss,flat timing SS,21.6,0.0,27.8,,,
+flat_release_1_0_ff,flat timing FF,234.9,0.0,5.2,,,
+flat_release_1_1_ss,flat timing SS,21.0,0.0,27.8,,,
+flat_release_1_1_ff,flat timing FF,235.2,0.0,5.2,,,
+flat_release_2_0_ss,flat timing SS,23.7,0.0,20.5,,,
+flat_release_2_0_ff,flat timing FF,190.4,0.0,5.7,,,
