@@ -88,8 +88,31 @@ The check fails on it, and on the two earlier bad inputs as before:
    flat_timing: FAIL 3 unconstrained endpoints in func mode
    flat_timing: FAIL func hold at SS misses by 443.4 ps
 
-4. Not run
+4. Release run of the 833 ps grade
+==================================
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran on a clean clone of
+commit e4e77c2 with the locked limits beside it, from 12:30 to 14:43
+(7,978 s), and ended with exit 0. It built both levels from the sources to
+GDS (501 s), ran the sign-off command on the partition (3,062 s) and the top
+(3,837 s), the project's checks on the routed layouts (439 s) and the
+hand-off. Its flat lines are those of section 2, inside the release flow:
+
+.. code-block:: text
+
+   SIGNOFF PASS epn_part_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS epn_top_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat_timing: func hold at SS: WNS 20.5 ps, TNS 0.0 ps
+   flat_timing: func setup at FF: WNS 190.4 ps, TNS 0.0 ps
+   flat_timing: shift hold at SS: WNS 20.5 ps, TNS 0.0 ps
+   handoff_check: build/handoff/fast holds 32 of 32 views, 0 faults
+
+Every other figure equals that of release 2.0's release run. The run's
+memory was not sampled.
+
+5. Not run
 ==========
 
-No whole sign-off run was repeated, because no layout changed. The bad
-input was run on the 833 ps grade only.
+``make signoff-1.1`` was not repeated, because no layout changed; its three
+designs were timed flat as section 1 describes. The bad input was run on
+the 833 ps grade only.
